@@ -1,0 +1,452 @@
+Design plan
+===========
+
+The stage-2 ownership checker sits in the IOMMU of a confidential-computing
+server SoC, one per root complex. Every fetch that the IOMMU makes from
+guest-owned memory carries a guest physical address (IPA). The block
+translates it through the guest's stage-2 tables and then checks the host page
+against the host's ownership table before the fetch may proceed. It is one flat
+ASAP7 block clocked at 1.125 GHz (889 ps), with 20 SRAM macros.
+
+The ports, formats, registers and reset behaviour are specified in
+:doc:`interface`. This page gives the structure behind them: the pipeline, the
+memories, the clocking and the floorplan, with the sizes and margins that
+follow from them.
+
+Pipeline
+--------
+
+Four lanes take one lookup each per cycle. A lookup passes a TLB bank, then an
+ownership bank, and returns to its lane. The three crossings of the die between
+those places each get a whole clock cycle, and each ends in a queue at the
+receiver.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - edge
+     - work in the cycle before the edge
+     - register written
+   * - 0
+     - request handshake at the lane port
+     - lane skid register
+   * - 2
+     - crossing 1: lane-side arbiter for each TLB bank, wire north
+     - TLB bank input queue
+   * - 3
+     - TLB bank picks its fill buffer or its input queue head, set address
+       to the macros
+     - TLB tag and descriptor macros
+   * - 4
+     - macro read, compare of 4 ways, way select, permission check
+     - TLB bank output queue
+   * - 5
+     - crossing 2: wire south to the ownership bank
+     - ownership bank input queue (one per sender)
+   * - 6
+     - ownership bank picks its fill buffer or an input queue head, line
+       address to the macros
+     - ownership tag and record macros
+   * - 7
+     - macro read, tag compare, record select, owner and state check
+     - ownership bank output queue
+   * - 8
+     - crossing 3: wire west to the lane
+     - lane response queue (one per sender)
+
+The lane's response arbiter drives ``lane_rsp_valid`` and ``lane_rsp_data``
+from the heads of its response queues in the cycle after edge 8, so a hit is
+answered 8 cycles after its handshake. The edge numbers count from the
+handshake cycle, which ends at edge 1.
+
+Credits
+~~~~~~~
+
+Every crossing uses credits instead of a same-cycle grant. The sender keeps a
+count of the free entries of its queue at the receiver, sends only while the
+count is not zero, and decrements it. The receiver returns a credit in the
+cycle after it pops an entry, from a register. A credit is therefore in use for
+three cycles (send, pop, return), so a queue of three entries sustains one
+transfer a cycle, and a fourth entry absorbs one cycle of stall. No signal has
+to cross the die and come back in one cycle, and nothing is lost when a
+receiver stalls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 14 30
+
+   * - queue
+     - sender
+     - depth
+     - count
+   * - TLB bank input
+     - lane-side arbiter
+     - 4
+     - 4
+   * - ownership bank input
+     - TLB bank, walker
+     - 3
+     - 4 banks x 5
+   * - lane response
+     - ownership bank, walker
+     - 3
+     - 4 lanes x 5
+   * - walker TLB miss, ownership miss
+     - TLB bank, ownership bank
+     - 2
+     - 8
+   * - TLB and ownership fill buffers
+     - walker
+     - 2
+     - 8
+
+Crossing 1 is arbitrated at the senders because the four lanes sit together
+on the west edge. The other crossings have senders spread over the die, so
+each sender owns a queue at the receiver and the receiver arbitrates locally.
+
+A bank's output queue holds four entries. The bank reads its macros only when
+the queue, counting the read still in the macros, keeps a free entry, so the
+read data always has a place to go. The head of the output queue waits when its
+receiver has no credit, which stalls only that bank.
+
+Misses
+~~~~~~
+
+A TLB miss goes to the walker's miss queue for its bank. The walker takes it
+only while at least two walk contexts are free, so one context is always left
+for ownership fetches. A walk reads the walk cache, then one or four
+descriptors over AXI (the AXI ID is the context number). When it ends, the
+walker writes the translation into the TLB bank's fill buffer and forwards the
+lookup to its ownership bank through that bank's walker queue. A translation
+fault or an external abort goes straight to the lane's walker response queue
+instead. The context is freed once those transfers have been sent.
+
+An ownership miss goes to the walker's ownership-miss queue and takes any free
+context. The walker reads the 16-byte line, writes it into the ownership bank's
+fill buffer, checks the record itself and sends the verdict to the lane's
+walker response queue, so the lookup does not pass the bank a second time.
+
+Each bank serves its fill buffer ahead of lookups. A fill reads the set and
+writes it back with the new entry merged in. A TLB fill replaces the way that
+already holds the same VMID and IPA page, else the first invalid way, else the
+way named by the bank's round-robin counter.
+
+No deadlock
+~~~~~~~~~~~
+
+Every wait ends:
+
+- A lane always drains its response queues, since a response has no ready.
+- A bank's output queue head waits for a response-queue credit (always
+  returned), for an ownership-bank credit (that bank's input queues drain
+  when its own output drains), or for a walker miss-queue credit.
+- Ownership fetches always find a context, because TLB misses never take the
+  last one, and a fetch depends only on the AXI read, a fill-buffer credit
+  and a lane credit.
+- TLB walks free their contexts once their fill and forward are sent, and the
+  forward queue drains as the ownership bank drains.
+
+The protocol models (:doc:`models`) check this with every context busy.
+
+Invalidation and sweeps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The invalidation engine closes the lanes, waits four cycles in a row in which
+every lane has no lookup outstanding, the walker is idle with every fill
+credit returned and every fill buffer is empty, and then sweeps. A sweep step
+reads one index of every cache and writes it back with matching entries
+cleared; the engine issues a step every second cycle for indices 0 to 255
+(TLB banks ignore indices above 63). After the last write the engine raises
+``inval_ready`` for one cycle. The same sweep, of kind all, runs after every
+release of the core reset, with the lanes and the invalidation port closed.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 52 26
+
+   * - unit
+     - role
+     - memories
+   * - ``lane_port`` x4
+     - skid register, hash, outstanding count, response port
+     - 
+   * - ``request_crossbar``
+     - one arbiter per TLB bank, at the lanes, with credit counts
+     - 
+   * - ``tlb_bank`` x4
+     - input queue, fill buffer, 4-way compare, permission check, output
+       queue
+     - ``sram_64x256`` tag and descriptor
+   * - ``owner_crossbar``
+     - five input queues and an arbiter at each ownership bank
+     - 
+   * - ``owner_bank`` x4
+     - fill buffer, tag compare, record check, output queue
+     - ``sram_256x32`` tag, ``sram_256x128`` records
+   * - ``response_crossbar``
+     - five response queues and a round-robin arbiter at each lane; the
+       walker's queue is the replay queue
+     - 
+   * - ``walker``
+     - ``WALKS`` contexts, miss queues, stage-2 walks and ownership fetches
+     - 
+   * - ``walk_cache``
+     - 512 level-2 descriptors, 2 ways of 256 sets
+     - ``sram_256x128`` x2
+   * - ``read_master``
+     - AXI4 read address and data, discard after a core reset
+     - 
+   * - ``fault_queue``
+     - merge buffer of 8 and a queue of 64 records
+     - ``regfile_64x64`` x2
+   * - ``inval_engine``
+     - command handshake, drain, sweep, start-up sweep
+     - 
+   * - ``config_regs``
+     - AXI4-Lite slave and registers on ``cfg_clk``
+     - 
+   * - ``clock_reset``
+     - divider and its clock gate, reset synchronizers
+     - 
+
+Wrappers
+~~~~~~~~
+
+Every SRAM, clock gate and synchronizer sits behind a wrapper, so that the
+units contain no kit cell. The macro inside a wrapper is always the instance
+``u_macro``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 28 48
+
+   * - wrapper
+     - contains
+     - ports
+   * - ``sram_64x256``
+     - ``fakeram7_64x256``
+     - ``clk``, ``enable``, ``write``, ``address[5:0]``, ``write_data``,
+       ``read_data`` (256 bits)
+   * - ``sram_256x32``
+     - ``fakeram7_256x32``
+     - as above, 8 address bits, 32 data bits
+   * - ``sram_256x128``
+     - ``fakeram_256x128``
+     - as above, 8 address bits, 128 data bits
+   * - ``regfile_64x64``
+     - ``fakeregfile_64x64``
+     - ``clk``, ``write``, ``write_address[5:0]``, ``write_data``,
+       ``read``, ``read_address[5:0]``, ``read_data`` (64 bits)
+   * - ``clock_gate``
+     - ``ICGx4DC_ASAP7_75t_R`` as ``u_icg``
+     - ``clk``, ``enable``, ``test_enable``, ``gated_clk``
+   * - ``reset_sync``
+     - two flip-flops, ``first_stage`` and ``second_stage``
+     - ``clk``, ``reset_n_in``, ``reset_out`` (active high)
+
+A macro's read data is valid in the cycle after the edge that captured the
+address with ``enable`` high, and is not held after that cycle. A write with
+``enable`` and ``write`` high stores the whole word. The project's own models
+of the four kit macros, under the kit's names in ``tb/macros/``, behave the
+same way and drive X on the read data in a cycle after ``enable`` was low.
+
+Connections between units
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Internal modules take ``clk`` and an active-high synchronous ``reset``. The
+table gives the payloads that cross between units; field order is from bit 0
+upwards.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - payload
+     - bits
+     - fields
+   * - lookup
+     - 101
+     - ``ipa_page`` 36, ``vmid`` 16, ``root`` 36, ``access`` 2, ``tag`` 8,
+       ``lane`` 2, ``disabled`` 1
+   * - check
+     - 103
+     - ``ipa_page`` 36, ``page`` 36, ``vmid`` 16, ``access`` 2, ``tag`` 8,
+       ``lane`` 2, ``preset`` 3 (0 to check ownership, else the verdict)
+   * - response
+     - 47
+     - ``page`` 36, ``verdict`` 3, ``tag`` 8
+   * - TLB fill
+     - 92
+     - ``ipa_page`` 36, ``vmid`` 16, ``page`` 36, ``read`` 1, ``write`` 1,
+       ``owner_bank`` 2
+   * - ownership fill
+     - 160
+     - ``line`` 8, ``line_tag`` 24 (``p[35:12]``), ``records`` 128
+   * - fault record
+     - 128
+     - as on the fault port
+   * - sweep step
+     - 69
+     - ``index`` 8, ``kind`` 2, ``vmid`` 16, ``page`` 36, ``size`` 6, with a
+       one-cycle ``sweep_valid``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - signals
+     - from, to
+     - meaning
+   * - ``tlb_miss_valid/data/credit[b]``
+     - TLB bank b, walker
+     - lookup payload into the walker's miss queue for bank b
+   * - ``owner_miss_valid/data/credit[b]``
+     - ownership bank b, walker
+     - check payload into the walker's ownership-miss queue
+   * - ``tlb_fill_valid/data/credit[b]``
+     - walker, TLB bank b
+     - TLB fill into the bank's fill buffer
+   * - ``owner_fill_valid/data/credit[b]``
+     - walker, ownership bank b
+     - ownership fill into the bank's fill buffer
+   * - ``forward_valid/data/credit[b]``
+     - walker, ``owner_crossbar``
+     - check payload into ownership bank b's walker queue
+   * - ``walk_rsp_valid/data/credit[l]``
+     - walker, ``response_crossbar``
+     - response payload into lane l's walker queue
+   * - ``walk_fault_valid/data``
+     - walker, ``fault_queue``
+     - fault record, source 0
+   * - ``owner_fault_valid/data[b]``
+     - ownership bank b, ``fault_queue``
+     - fault record, source b + 1
+   * - ``sweep_*``
+     - ``inval_engine``, banks and ``walk_cache``
+     - sweep step; every receiver registers it before use
+   * - ``lanes_open``
+     - ``inval_engine``, lanes
+     - lanes may accept lookups
+   * - ``lanes_idle``, ``walker_idle``, ``banks_idle``
+     - units, ``inval_engine``
+     - drain conditions, each from a register
+   * - ``enable``, ``owner_base[35:0]``
+     - ``config_regs``, lanes and walker
+     - ``ENABLE`` and the table base page, on ``cfg_clk``
+   * - ``fault_overflow``, ``fault_drops[31:0]``, ``fault_clear``
+     - ``fault_queue``, ``config_regs``
+     - fault status; ``fault_clear`` is high for one ``cfg_clk`` cycle
+   * - ``rd_req_*``, ``rd_rsp_*``
+     - walker, ``read_master``
+     - read request (address, ID, line or descriptor) and returned beat
+       (ID, data, error)
+
+A valid signal is high for one cycle per transfer, and the credit signal is
+the receiver's one-cycle return. Signals from the configuration domain are
+timed as ordinary paths between ``cfg_clk`` and ``clk``.
+
+Walker
+------
+
+Each context holds one lookup and steps through: walk cache lookup, read of
+each level's descriptor, then fill and forward, or the ownership line read,
+then fill and verdict. One new read address leaves per cycle at most, chosen
+round robin among the contexts that need one, and each returning beat goes to
+the context named by its ID. The walk cache is filled with the level-2 table
+descriptor of every walk that reads one. The walker's copy of the ownership
+table base is loaded from ``config_regs`` in every cycle where no lane has a
+lookup outstanding.
+
+The AXI read master is reset only when both synchronized resets are asserted.
+A core reset alone marks every outstanding read for discard; the walker may
+issue again once the last of them has returned.
+
+Clocks, resets and scan
+-----------------------
+
+``clk`` enters at the south edge. ``cfg_clk`` is the output of a clock gate in
+``clock_reset`` whose enable toggles every ``clk`` cycle, so it rises on every
+second rising edge of ``clk`` and is high for half a ``clk`` period. It is a
+generated clock with edges 1, 2 and 5 of ``clk``, and its paths to and from
+``clk`` are timed as ordinary synchronous paths. ``cfg_phase`` is the gate's
+enable register, which is high in the cycle that ends on a ``cfg_clk`` rising
+edge.
+
+Both resets are synchronized by two flip-flops on ``clk``; every other
+flip-flop has a synchronous reset, because no ASAP7 scan flip-flop has an
+asynchronous one. While the configuration reset is asserted, the divider is
+held and the gate is forced open, so ``cfg_clk`` follows ``clk`` and every
+configuration register loads its reset value. In scan shift, ``scan_en`` also
+forces the gate open, so the configuration registers shift on ``clk``.
+
+Every flip-flop becomes a scan flip-flop (SDFH, whose QN output inverts the
+chain). The chains are stitched by location after placement, eight of nearly
+equal length, with a lockup latch where a chain passes from one clock to the
+other. Clock gates are inferred for enabled registers in synthesis, with their
+test enable on ``scan_en``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 10 18 24
+
+   * - instance
+     - macro
+     - count
+     - size (um)
+     - word
+   * - TLB tags
+     - ``fakeram7_64x256``
+     - 4
+     - 33.25 x 46.80
+     - 4 ways of 64 bits
+   * - TLB descriptors
+     - ``fakeram7_64x256``
+     - 4
+     - 33.25 x 46.80
+     - 4 ways of 64 bits
+   * - ownership tags
+     - ``fakeram7_256x32``
+     - 4
+     - 8.36 x 42.00
+     - one line tag
+   * - ownership records
+     - ``fakeram_256x128``
+     - 4
+     - 16.72 x 84.00
+     - four 32-bit records
+   * - walk cache
+     - ``fakeram_256x128``
+     - 2
+     - 16.72 x 84.00
+     - one way of one set
+   * - fault queue
+     - ``fakeregfile_64x64``
+     - 2
+     - 8.36 x 28.00
+     - half of a record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - word
+     - layout (bit 0 upwards)
+   * - TLB tag way
+     - ``ipa_page`` 36, ``vmid`` 16, zero 11, ``valid`` 1
+   * - TLB descriptor way
+     - ``page`` 36, ``read`` 1, ``write`` 1, ``owner_bank`` 2, zero 24
+   * - ownership tag
+     - ``line_tag`` 24, zero 7, ``valid`` 1
+   * - walk cache way
+     - ``region`` 27 (IPA 47:21), ``vmid`` 16, ``table`` 36, zero 48,
+       ``valid`` 1
+
+The macro area is 22,748 um2. Each macro's Liberty view is typical only, so it
+carries a 10% derate at every corner.
