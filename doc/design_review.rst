@@ -1,0 +1,145 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, and
+again later by a second reading. Each row gives a case that broke the plan, how
+severe it is, what the design does about it, and the test or run that shows
+it. R1 to R12 come from the first review and S1 to S6 from the second. A cover
+marked *open* has not run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A lookup that loses arbitration at crossing 2 or 3 must stay, but the
+       lookup one cycle behind it is already on the macro outputs, which are
+       not held, so one of them is lost.
+     - high
+     - Every crossing ends in a credit queue at the receiver, and a bank reads
+       its macros only when its output queue has a free entry counting the
+       read in flight.
+     - bench run ``conflicts``; pipeline model
+   * - R2
+     - Cold start: sixteen misses take every context, further misses stall all
+       banks, and no walk can fill its bank, so nothing moves.
+     - high
+     - Fills go to a fill buffer that the bank serves ahead of lookups; a
+       miss without a context stalls only its own bank.
+     - bench run ``miss_storm``; pipeline model
+   * - R3
+     - Both resets released together: the divider was held, so the
+       configuration registers never saw a clock edge in reset.
+     - high
+     - The configuration reset owns the divider and forces the clock gate
+       open, so ``cfg_clk`` follows ``clk`` during that reset.
+     - bench runs ``cfg_reset`` and ``core_reset``; four-state simulation
+       (*open*)
+   * - R4
+     - A core reset with reads outstanding lets a new walk reuse an AXI ID
+       and take the old beat.
+     - high
+     - The read master survives a core reset, discards every beat of a read
+       issued before it, and holds new reads until they have all returned.
+     - bench run ``core_reset``
+   * - R5
+     - An invalidation of a granule completes while a fetch of its line is
+       still out, and the old answer arrives afterwards.
+     - high
+     - The engine closes the lanes and drains every lookup, walk and fill
+       before it sweeps, and completes the handshake only after the sweep.
+     - bench run ``inval``; message model
+   * - R6
+     - A forwarded lookup reaches crossing 3 in the same cycle as a hit of its
+       lane, with one response register and no ready.
+     - high
+     - Each lane has a response queue per sender, including the walker's
+       replay queue, and sends one response a cycle round robin.
+     - bench runs ``conflicts`` and ``workload``
+   * - R7
+     - The south band as planned needs about 226 um against a 185 um die.
+     - high
+     - The walk cache moves beside the walker, the fault queue to the west;
+       the south band holds only the ownership banks.
+     - floorplan script and CI floorplan check
+   * - R8
+     - Crossing 2 with arbitration, grant fan-out and a hash comes to 876 to
+       1,050 ps at SS.
+     - high
+     - The ownership bank is stored in the TLB descriptor, and the crossing
+       carries only wire into a queue; arbitration is local to the receiver.
+     - placed timing at SS, worst path of each crossing
+   * - R9
+     - Clock insertion to the far gated flip-flops comes to 340 to 376 ps
+       against 350 ps.
+     - medium
+     - An M7 trunk with large buffers to a central root, and large clock
+       gates.
+     - insertion and skew script (*open*)
+   * - R10
+     - An early macro clock at FF leaves about 0 ps of hold margin at macro
+       inputs, and the write data is still a hold path.
+     - medium
+     - The macro clock offset is stated at SS, and about 6,400 hold cells are
+       budgeted.
+     - hold-cell area script and macro clock arrival report (*open*)
+   * - R11
+     - The cell area estimate leaves 0.1 um2 for each cell that is not a
+       flip-flop.
+     - low
+     - The die is sized from the measured cell area at RTL freeze.
+     - first synthesis, recorded in runs
+   * - R12
+     - Five faults in one cycle overflow the merge buffer while the queue is
+       nearly empty, unlike the stated rule.
+     - low
+     - A record is dropped whenever the merge buffer is full, and every drop
+       is counted.
+     - bench run ``faults``
+   * - S1
+     - Every context holds a TLB walk whose lookup must be forwarded into
+       ownership bank 0, which is full of ownership misses waiting for a
+       context, so neither moves.
+     - high
+     - TLB misses never take the last free context, ownership fetches send
+       their verdict straight to the lane's replay queue, and forwards have
+       their own queue at each ownership bank.
+     - bench run ``miss_storm``; pipeline model
+   * - S2
+     - After a warm reset the SRAMs keep old entries, and the first lookup hits
+       a translation and a record of the previous boot.
+     - high
+     - After every release of ``rst_n`` the lanes and the invalidation port
+       stay closed until a sweep has cleared every entry.
+     - bench run ``core_reset``
+   * - S3
+     - A configuration reset alone returns the ownership table base to zero
+       under a lookup whose walk is still running, which then fetches its
+       line from the wrong table and caches it.
+     - high
+     - The walker keeps its own copy of the base and reloads it only while no
+       lookup is in flight.
+     - bench run ``cfg_reset``
+   * - S4
+     - A configuration reset alone clears the AXI outstanding counts, and a
+       later core reset then ends the discard phase early.
+     - high
+     - The read master is reset only while both resets are asserted.
+     - bench run ``core_reset``
+   * - S5
+     - A stall of two cycles at a two-entry stage loses the third lookup.
+     - high
+     - The two-entry stages are replaced by output queues with a reservation
+       that counts the read in flight.
+     - bench run ``conflicts``; pipeline model
+   * - S6
+     - The crossing 2 budget leaves out the grant's way back to the sender.
+     - medium
+     - No grant returns: senders hold credits for their own queue at each
+       receiver, returned a cycle after the pop.
+     - placed timing at SS, worst path of crossing 2
