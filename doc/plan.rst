@@ -253,6 +253,8 @@ address with ``enable`` high, and is not held after that cycle. A write with
 ``enable`` and ``write`` high stores the whole word. The project's own models
 of the four kit macros, under the kit's names in ``tb/macros/``, behave the
 same way and drive X on the read data in a cycle after ``enable`` was low.
+A read in a write cycle returns the old word. ``tb/macros/`` also holds a
+model of the clock gate cell, for simulation of the RTL.
 
 Connections between units
 ~~~~~~~~~~~~~~~~~~~~~~~~~
