@@ -1,0 +1,110 @@
+// Lookup lane port
+
+module lane_port #(
+    parameter LANE = 0
+) (
+    input  wire         clk,
+    input  wire         reset,
+    input  wire         lanes_open,
+    input  wire         enable,
+
+    input  wire         req_valid,
+    output wire         req_ready,
+    input  wire [127:0] req_data,
+
+    output wire         lookup_valid,
+    output wire [1:0]   lookup_bank,
+    output wire [100:0] lookup_data,
+    input  wire         lookup_pop,
+
+    input  wire         response_valid,
+    input  wire [46:0]  response_data,
+    output wire         rsp_valid,
+    output wire [63:0]  rsp_data,
+
+    output wire         idle
+);
+
+    localparam LOOKUP_WIDTH = 101;
+    localparam ENTRY_WIDTH = LOOKUP_WIDTH + 2;
+    localparam COUNT_WIDTH = 9;
+
+    reg                    head_valid_q;
+    reg  [ENTRY_WIDTH-1:0] head_q;
+    reg                    spare_valid_q;
+    reg  [ENTRY_WIDTH-1:0] spare_q;
+    reg                    ready_q;
+    reg  [COUNT_WIDTH-1:0] outstanding_q;
+    reg                    idle_q;
+
+    wire                   accept;
+    wire [1:0]             bank;
+    wire [LOOKUP_WIDTH-1:0] lookup;
+    wire [ENTRY_WIDTH-1:0] entry;
+    wire                   head_load;
+    wire                   spare_load;
+    wire                   head_valid_d;
+    wire                   spare_valid_d;
+    wire [COUNT_WIDTH-1:0] outstanding_d;
+
+    assign accept = req_valid & ready_q;
+
+    // hash the TLB bank
+    assign bank = req_data[13:12] ^ req_data[49:48];
+
+    // build the lookup payload
+    assign lookup = {~enable, LANE[1:0], req_data[111:104], req_data[101:100], req_data[99:64], req_data[63:48], req_data[47:12]};
+    assign entry = {bank, lookup};
+
+    // hold two entries so that ready can come from a register
+    assign head_load = (accept & (lookup_pop | ~head_valid_q)) | (lookup_pop & spare_valid_q);
+    assign spare_load = accept & head_valid_q & ~lookup_pop;
+    assign head_valid_d = lookup_pop ? (spare_valid_q | accept) : (head_valid_q | accept);
+    assign spare_valid_d = ~lookup_pop & (spare_valid_q | spare_load);
+
+    always @(posedge clk) begin
+        if (reset) begin
+            head_valid_q <= 1'b0;
+            spare_valid_q <= 1'b0;
+            ready_q <= 1'b0;
+        end else begin
+            head_valid_q <= head_valid_d;
+            spare_valid_q <= spare_valid_d;
+            ready_q <= lanes_open & ~spare_valid_d;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (head_load)
+            head_q <= spare_valid_q ? spare_q : entry;
+    end
+
+    always @(posedge clk) begin
+        if (spare_load)
+            spare_q <= entry;
+    end
+
+    // count lookups not yet answered
+    assign outstanding_d = outstanding_q + {{(COUNT_WIDTH-1){1'b0}}, accept} - {{(COUNT_WIDTH-1){1'b0}}, response_valid};
+
+    always @(posedge clk) begin
+        if (reset) begin
+            outstanding_q <= {COUNT_WIDTH{1'b0}};
+            idle_q <= 1'b1;
+        end else begin
+            outstanding_q <= outstanding_d;
+            idle_q <= (outstanding_d == {COUNT_WIDTH{1'b0}});
+        end
+    end
+
+    // drive the response word, zero while invalid
+    assign rsp_valid = response_valid;
+    assign rsp_data = {16'd0, response_data[46:39], 1'b0, response_data[38:0]} & {64{response_valid}};
+
+    assign req_ready = ready_q;
+    assign lookup_valid = head_valid_q;
+    assign lookup_bank = head_q[ENTRY_WIDTH-1:LOOKUP_WIDTH];
+    assign lookup_data = head_q[LOOKUP_WIDTH-1:0];
+    assign idle = idle_q;
+
+endmodule
