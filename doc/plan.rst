@@ -292,9 +292,16 @@ upwards.
      - 128
      - as on the fault port
    * - sweep step
-     - 69
+     - 68
      - ``index`` 8, ``kind`` 2, ``vmid`` 16, ``page`` 36, ``size`` 6, with a
        one-cycle ``sweep_valid``
+   * - walk cache request
+     - 85
+     - ``context`` 5, ``vmid`` 16, ``region`` 27 (IPA 47:21), ``table`` 36,
+       ``fill`` 1 (0 for a lookup)
+   * - walk cache result
+     - 42
+     - ``context`` 5, ``hit`` 1, ``table`` 36
 
 .. list-table::
    :header-rows: 1
@@ -342,10 +349,28 @@ upwards.
    * - ``fault_overflow``, ``fault_drops[31:0]``, ``fault_clear``
      - ``fault_queue``, ``config_regs``
      - fault status; ``fault_clear`` is high for one ``cfg_clk`` cycle
-   * - ``rd_req_*``, ``rd_rsp_*``
+   * - ``rd_req_valid/ready``, ``rd_req_addr[47:0]``, ``rd_req_id[4:0]``,
+       ``rd_req_line``
      - walker, ``read_master``
-     - read request (address, ID, line or descriptor) and returned beat
-       (ID, data, error)
+     - read request, ``rd_req_line`` high for an ownership line; ready is low
+       while a read is waiting for its address handshake and while beats from
+       before a core reset are still due
+   * - ``rd_rsp_valid``, ``rd_rsp_id[4:0]``, ``rd_rsp_data[127:0]``,
+       ``rd_rsp_error``
+     - ``read_master``, walker
+     - returned beat, registered; error for SLVERR, DECERR or ``rlast`` low
+   * - ``cache_req_valid/data/ready``
+     - walker, ``walk_cache``
+     - walk cache lookup or fill; ready is low in the cycle after a fill
+   * - ``cache_rsp_valid/data``
+     - ``walk_cache``, walker
+     - walk cache result, three cycles after the lookup
+   * - ``inval_busy``, ``busy_contexts[4:0]``
+     - ``inval_engine``, walker, ``config_regs``
+     - ``STATUS`` bits 1 and 12:8; ``lanes_open`` gives bit 0
+   * - ``core_reset``, ``cfg_reset``, ``cfg_clk``
+     - ``clock_reset``, every unit
+     - synchronized resets and the divided clock
 
 A valid signal is high for one cycle per transfer, and the credit signal is
 the receiver's one-cycle return. Signals from the configuration domain are
