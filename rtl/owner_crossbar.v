@@ -1,0 +1,80 @@
+// TLB bank and walker to ownership bank crossbar
+
+module owner_crossbar (
+    input  wire         clk,
+    input  wire         reset,
+
+    input  wire [15:0]  tlb_valid,
+    input  wire [411:0] tlb_data,
+    output wire [15:0]  tlb_credit,
+
+    input  wire [3:0]   forward_valid,
+    input  wire [411:0] forward_data,
+    output wire [3:0]   forward_credit,
+
+    output wire [3:0]   check_valid,
+    output wire [411:0] check_data,
+    input  wire [3:0]   check_ready
+);
+
+    localparam CHECK_WIDTH = 103;
+
+    genvar b;
+    genvar s;
+    generate
+        for (b = 0; b < 4; b = b + 1) begin : g_owner
+            wire [4:0]             head_valid;
+            wire [CHECK_WIDTH-1:0] head [0:4];
+            wire [4:0]             grant;
+            wire [4:0]             credit;
+            wire [CHECK_WIDTH-1:0] selected [0:4];
+
+            // queue one sender each: TLB banks 0 to 3, then the walker
+            for (s = 0; s < 5; s = s + 1) begin : g_source
+                wire                   push_valid;
+                wire [CHECK_WIDTH-1:0] push_data;
+
+                if (s < 4) begin : g_tlb
+                    assign push_valid = tlb_valid[4*s+b];
+                    assign push_data = tlb_data[s*CHECK_WIDTH +: CHECK_WIDTH];
+                    assign tlb_credit[4*s+b] = credit[s];
+                end else begin : g_walker
+                    assign push_valid = forward_valid[b];
+                    assign push_data = forward_data[b*CHECK_WIDTH +: CHECK_WIDTH];
+                    assign forward_credit[b] = credit[s];
+                end
+
+                credit_queue #(
+                    .WIDTH (CHECK_WIDTH),
+                    .DEPTH (3)
+                ) u_queue (
+                    .clk        (clk),
+                    .reset      (reset),
+                    .push_valid (push_valid),
+                    .push_data  (push_data),
+                    .pop        (grant[s]),
+                    .head_valid (head_valid[s]),
+                    .head_data  (head[s]),
+                    .credit     (credit[s]),
+                    .empty      ()
+                );
+
+                assign selected[s] = head[s] & {CHECK_WIDTH{grant[s]}};
+            end
+
+            // hand one head to the bank when it can take one
+            round_robin #(
+                .WIDTH (5)
+            ) u_arbiter (
+                .clk     (clk),
+                .reset   (reset),
+                .request (head_valid & {5{check_ready[b]}}),
+                .grant   (grant)
+            );
+
+            assign check_valid[b] = |grant;
+            assign check_data[b*CHECK_WIDTH +: CHECK_WIDTH] = selected[0] | selected[1] | selected[2] | selected[3] | selected[4];
+        end
+    endgenerate
+
+endmodule
