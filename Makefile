@@ -1,0 +1,37 @@
+# Stage-2 ownership checker build
+
+SHELL := /bin/bash
+SIGNOFF_CONFIG := signoff/stage2_checker.toml
+
+.PHONY: all lint bench model signoff ci check clean
+
+all: place
+
+# Check the RTL with Verilator
+lint:
+	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL -Wno-DECLFILENAME -Irtl --top-module stage2_checker tb/macros/*.v rtl/*.v
+
+# Run the testbench through sign-off
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+# Check the protocol models (outside CI)
+model:
+	$(MAKE) -C model model
+
+# Rebuild everything and run the full sign-off
+signoff: place
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
+
+# Run what CI runs
+ci:
+	bash .ci/run
+
+clean:
+	rm -rf build/flow build/signoff
+
+-include flow/flow.mk
+
+# CI checks: function, flow through global placement, early sign-off, floorplan
+check:
+	bash scripts/check_all.sh
