@@ -28,7 +28,7 @@ receiver.
    * - edge
      - work in the cycle before the edge
      - register written
-   * - 0
+   * - 1
      - request handshake at the lane port
      - lane skid register
    * - 2
@@ -107,8 +107,11 @@ each sender owns a queue at the receiver and the receiver arbitrates locally.
 
 A bank's output queue holds four entries. The bank reads its macros only when
 the queue, counting the read still in the macros, keeps a free entry, so the
-read data always has a place to go. The head of the output queue waits when its
-receiver has no credit, which stalls only that bank.
+read data always has a place to go. The bank keeps this count as credits of its
+own output queue, so an entry becomes free again two cycles after its pop. This
+still sustains one read a cycle. The head of the output queue waits when its
+receiver has no credit, which stalls only that bank. A lookup with a preset
+verdict takes its place in the queue like any other, but reads no macro.
 
 Misses
 ~~~~~~
@@ -127,10 +130,12 @@ context. The walker reads the 16-byte line, writes it into the ownership bank's
 fill buffer, checks the record itself and sends the verdict to the lane's
 walker response queue, so the lookup does not pass the bank a second time.
 
-Each bank serves its fill buffer ahead of lookups. A fill reads the set and
-writes it back with the new entry merged in. A TLB fill replaces the way that
-already holds the same VMID and IPA page, else the first invalid way, else the
-way named by the bank's round-robin counter.
+Each bank serves its fill buffer ahead of lookups. A TLB fill reads the set
+and writes it back in the next cycle with the new entry merged in, and lookups
+wait for both cycles. It replaces the way that already holds the same VMID and
+IPA page, else the first invalid way, else the way named by the bank's
+round-robin counter, which then advances. An ownership fill replaces the whole
+line, so it is written in one cycle without a read.
 
 No deadlock
 ~~~~~~~~~~~
