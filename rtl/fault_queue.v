@@ -91,11 +91,13 @@ module fault_queue (
         for (e = 0; e < 8; e = e + 1) begin : g_merge_entry
             reg  [SOURCES-1:0]      take;
             reg  [RECORD_WIDTH-1:0] entry_data;
+            reg  [2:0]              place;
 
             always @(*) begin
                 entry_data = {RECORD_WIDTH{1'b0}};
                 for (k = 0; k < SOURCES; k = k + 1) begin
-                    take[k] = accepted[k] & ((merge_write_q + rank[3*k +: 3]) == e);
+                    place = merge_write_q + rank[3*k +: 3];
+                    take[k] = accepted[k] & (place == e);
                     entry_data = entry_data | (source_data_q[k*RECORD_WIDTH +: RECORD_WIDTH] & {RECORD_WIDTH{take[k]}});
                 end
             end
