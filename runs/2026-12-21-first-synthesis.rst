@@ -77,11 +77,12 @@ walker.
 Consequences
 ------------
 
-The floorplan is sized from the measured area. At 56 % utilization the core
-needs (12,913 + 22,748) / 0.56 = 63,680 um2, about 199.5 x 319.2 um in the
-1.6 to 1 outline, against the plan's 190 x 304 um. Replacing every flip-flop
-by SDFHx1 adds 0.0729 um2 each, about 1,780 um2, after the core is sized,
-so placement starts near 59 %.
+The floorplan is sized from the measured area. It counts each cell by its LEF
+footprint, which comes to 13,432 um2 against Yosys's 12,913 um2 from Liberty,
+so at 56 % utilization the core needs (13,432 + 22,748) / 0.56 = 64,607 um2:
+200.6 x 322.1 um in the 1.6 to 1 outline, against the plan's 190 x 304 um.
+Replacing every flip-flop by SDFHx1 adds 0.0729 um2 each, about 1,780 um2,
+after the core is sized, so placement starts near 59 %.
 
 Not checked here: timing, which the synthesized netlist does not show with
 placement, and whether the crossbar register count is what the RTL intends.
