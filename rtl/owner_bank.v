@@ -64,8 +64,9 @@ module owner_bank #(
     reg         sweep_write_q;
     reg  [7:0]  sweep_index_q;
     reg  [1:0]  sweep_kind_q;
-    reg  [35:0] sweep_page_q;
-    reg  [5:0]  sweep_size_q;
+    reg  [35:2] sweep_page_q;
+    reg  [35:2] sweep_mask_q;
+    wire [35:2] sweep_mask;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -77,12 +78,20 @@ module owner_bank #(
         end
     end
 
+    // A line holds four pages that differ only in bits 1:0, so those bits
+    // never take part in the range compare.
+    generate
+        for (k = 2; k < 36; k = k + 1) begin : g_mask
+            assign sweep_mask[k] = (sweep_data[67:62] <= k);
+        end
+    endgenerate
+
     always @(posedge clk) begin
         if (sweep_valid) begin
             sweep_index_q <= sweep_data[7:0];
             sweep_kind_q <= sweep_data[9:8];
-            sweep_page_q <= sweep_data[61:26];
-            sweep_size_q <= sweep_data[67:62];
+            sweep_page_q <= sweep_data[61:28];
+            sweep_mask_q <= sweep_mask;
         end
     end
 
@@ -249,25 +258,12 @@ module owner_bank #(
 
     // Sweep match
 
-    wire [35:0] line_page;
-    wire [35:0] range_mask;
+    wire [35:2] line_page;
     wire        swept;
 
-    // A line holds four pages that differ only in bits 1:0, and bits 3:2
-    // follow from the bank and the line tag.
-    assign line_page = {tag_read[23:0], sweep_index_q, BANK[1:0] ^ tag_read[1:0], 2'd0};
-
-    generate
-        for (k = 0; k < 36; k = k + 1) begin : g_mask
-            if (k < 2) begin : g_record
-                assign range_mask[k] = 1'b0;
-            end else begin : g_page
-                assign range_mask[k] = (sweep_size_q <= k);
-            end
-        end
-    endgenerate
-
-    assign swept = (sweep_kind_q == 2'd3) | ((sweep_kind_q == 2'd2) & ~(|((line_page ^ sweep_page_q) & range_mask)));
+    // rebuild the line's page, whose bits 3:2 follow from the bank
+    assign line_page = {tag_read[23:0], sweep_index_q, BANK[1:0] ^ tag_read[1:0]};
+    assign swept = (sweep_kind_q == 2'd3) | ((sweep_kind_q == 2'd2) & ~(|((line_page ^ sweep_page_q) & sweep_mask_q)));
 
     assign tag_write = sweep_write_q ? {tag_read[31] & ~swept, tag_read[30:0]} : {1'b1, 7'd0, fill_head[31:8]};
 

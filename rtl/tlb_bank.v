@@ -41,6 +41,7 @@ module tlb_bank (
     wire [FILL_WIDTH-1:0]   fill_head;
     wire                    lookup_read;
     wire                    fill_read;
+    reg                     fill_check_q;
     reg                     fill_write_q;
 
     credit_queue #(
@@ -59,7 +60,7 @@ module tlb_bank (
     );
 
     // The fill stays at the head of its buffer until its write, so that the
-    // merge in the second cycle reads it from the buffer register.
+    // merge reads it from the buffer register.
     credit_queue #(
         .WIDTH (FILL_WIDTH),
         .DEPTH (2)
@@ -83,7 +84,8 @@ module tlb_bank (
     reg  [1:0]  sweep_kind_q;
     reg  [15:0] sweep_vmid_q;
     reg  [35:0] sweep_page_q;
-    reg  [5:0]  sweep_size_q;
+    reg  [35:0] sweep_mask_q;
+    wire [35:0] sweep_mask;
 
     // register the step, skipping indices past the last set
     always @(posedge clk) begin
@@ -93,13 +95,21 @@ module tlb_bank (
             sweep_read_q <= sweep_valid & (sweep_data[7:6] == 2'd0);
     end
 
+    // Compare only the page bits above the range size. The mask is decoded
+    // before it is registered, to keep it out of the write-back cycle.
+    generate
+        for (k = 0; k < 36; k = k + 1) begin : g_mask
+            assign sweep_mask[k] = (sweep_data[67:62] <= k);
+        end
+    endgenerate
+
     always @(posedge clk) begin
         if (sweep_valid) begin
             sweep_index_q <= sweep_data[5:0];
             sweep_kind_q <= sweep_data[9:8];
             sweep_vmid_q <= sweep_data[25:10];
             sweep_page_q <= sweep_data[61:26];
-            sweep_size_q <= sweep_data[67:62];
+            sweep_mask_q <= sweep_mask;
         end
     end
 
@@ -122,7 +132,7 @@ module tlb_bank (
     assign disabled = queue_data[100];
 
     // serve the sweep, then the fill, then lookups
-    assign fill_read = fill_head_valid & ~sweep_busy & ~fill_write_q;
+    assign fill_read = fill_head_valid & ~sweep_busy & ~fill_check_q & ~fill_write_q;
     assign lookup_read = queue_valid & output_available & ~sweep_busy & ~fill_head_valid;
 
     // hash the set
@@ -132,15 +142,17 @@ module tlb_bank (
 
     // skip the macros for a disabled lookup
     assign tag_enable = sweep_busy | fill_head_valid | (lookup_read & ~disabled);
-    assign desc_enable = fill_read | fill_write_q | (lookup_read & ~disabled);
+    assign desc_enable = (fill_head_valid & ~sweep_busy) | (lookup_read & ~disabled);
 
     always @(posedge clk) begin
         if (reset) begin
             sweep_write_q <= 1'b0;
+            fill_check_q <= 1'b0;
             fill_write_q <= 1'b0;
         end else begin
             sweep_write_q <= sweep_read_q;
-            fill_write_q <= fill_read;
+            fill_check_q <= fill_read;
+            fill_write_q <= fill_check_q;
         end
     end
 
@@ -289,6 +301,10 @@ module tlb_bank (
 
     // Fill merge
 
+    // A fill reads its set twice. The first read chooses the way and the
+    // second supplies the word to merge into, so that no compare sits in
+    // front of the macro write data.
+
     wire [3:0]            fill_match;
     wire [3:0]            way_free;
     wire [3:0]            lowest_match;
@@ -297,6 +313,7 @@ module tlb_bank (
     wire [3:0]            replace;
     wire                  use_victim;
     reg  [1:0]            victim_q;
+    reg  [3:0]            replace_q;
 
     generate
         for (w = 0; w < 4; w = w + 1) begin : g_fill
@@ -315,26 +332,26 @@ module tlb_bank (
     always @(posedge clk) begin
         if (reset)
             victim_q <= 2'd0;
-        else if (fill_write_q & use_victim)
+        else if (fill_check_q & use_victim)
             victim_q <= victim_q + 2'd1;
+    end
+
+    always @(posedge clk) begin
+        if (fill_check_q)
+            replace_q <= replace;
     end
 
     // Sweep match
 
-    wire [35:0] range_mask;
     wire [3:0]  swept;
 
     generate
-        for (k = 0; k < 36; k = k + 1) begin : g_mask
-            assign range_mask[k] = (sweep_size_q <= k);
-        end
-
         for (w = 0; w < 4; w = w + 1) begin : g_sweep
             wire same_vmid;
             wire in_range;
 
             assign same_vmid = (tag_read[64*w+36 +: 16] == sweep_vmid_q);
-            assign in_range = ~(|((tag_read[64*w +: 36] ^ sweep_page_q) & range_mask));
+            assign in_range = ~(|((tag_read[64*w +: 36] ^ sweep_page_q) & sweep_mask_q));
             assign swept[w] = (sweep_kind_q == 2'd3) | ((sweep_kind_q == 2'd0) & same_vmid) | ((sweep_kind_q == 2'd1) & same_vmid & in_range);
         end
     endgenerate
@@ -350,8 +367,8 @@ module tlb_bank (
             assign fill_tag = {1'b1, 11'd0, fill_head[51:0]};
             assign fill_desc = {24'd0, fill_head[91:52]};
             assign kept_tag = {tag_read[64*w+63] & ~swept[w], tag_read[64*w +: 63]};
-            assign tag_write[64*w +: 64] = sweep_write_q ? kept_tag : (replace[w] ? fill_tag : tag_read[64*w +: 64]);
-            assign desc_write[64*w +: 64] = replace[w] ? fill_desc : desc_read[64*w +: 64];
+            assign tag_write[64*w +: 64] = sweep_write_q ? kept_tag : (replace_q[w] ? fill_tag : tag_read[64*w +: 64]);
+            assign desc_write[64*w +: 64] = replace_q[w] ? fill_desc : desc_read[64*w +: 64];
         end
     endgenerate
 
