@@ -13,7 +13,7 @@ module lane_port #(
     input  wire [127:0] req_data,
 
     output wire         lookup_valid,
-    output wire [1:0]   lookup_bank,
+    output wire [3:0]   lookup_target,
     output wire [100:0] lookup_data,
     input  wire         lookup_pop,
 
@@ -26,7 +26,7 @@ module lane_port #(
 );
 
     localparam LOOKUP_WIDTH = 101;
-    localparam ENTRY_WIDTH = LOOKUP_WIDTH + 2;
+    localparam ENTRY_WIDTH = LOOKUP_WIDTH + 4;
     localparam COUNT_WIDTH = 9;
 
     reg                    head_valid_q;
@@ -39,22 +39,25 @@ module lane_port #(
 
     wire                   accept;
     wire [1:0]             bank;
+    wire [3:0]             target;
     wire [LOOKUP_WIDTH-1:0] lookup;
     wire [ENTRY_WIDTH-1:0] entry;
     wire                   head_load;
     wire                   spare_load;
     wire                   head_valid_d;
     wire                   spare_valid_d;
-    wire [COUNT_WIDTH-1:0] outstanding_d;
+    wire                   count_change;
+    wire                   idle_d;
 
     assign accept = req_valid & ready_q;
 
-    // hash the TLB bank
+    // hash the TLB bank, one-hot for the crossbar's request decode
     assign bank = req_data[13:12] ^ req_data[49:48];
+    assign target = {bank == 2'd3, bank == 2'd2, bank == 2'd1, bank == 2'd0};
 
     // build the lookup payload
     assign lookup = {~enable, LANE[1:0], req_data[111:104], req_data[101:100], req_data[99:64], req_data[63:48], req_data[47:12]};
-    assign entry = {bank, lookup};
+    assign entry = {target, lookup};
 
     // hold two entries so that ready can come from a register
     assign head_load = (accept & (lookup_pop | ~head_valid_q)) | (lookup_pop & spare_valid_q);
@@ -85,15 +88,19 @@ module lane_port #(
     end
 
     // count lookups not yet answered
-    assign outstanding_d = outstanding_q + {{(COUNT_WIDTH-1){1'b0}}, accept} - {{(COUNT_WIDTH-1){1'b0}}, response_valid};
+    // The response arrives late in the cycle, so it only selects between
+    // results prepared from the registered count.
+    assign count_change = accept ^ response_valid;
+    assign idle_d = count_change ? (response_valid & (outstanding_q == {{(COUNT_WIDTH-1){1'b0}}, 1'b1})) : idle_q;
 
     always @(posedge clk) begin
         if (reset) begin
             outstanding_q <= {COUNT_WIDTH{1'b0}};
             idle_q <= 1'b1;
         end else begin
-            outstanding_q <= outstanding_d;
-            idle_q <= (outstanding_d == {COUNT_WIDTH{1'b0}});
+            if (count_change)
+                outstanding_q <= accept ? outstanding_q + {{(COUNT_WIDTH-1){1'b0}}, 1'b1} : outstanding_q - {{(COUNT_WIDTH-1){1'b0}}, 1'b1};
+            idle_q <= idle_d;
         end
     end
 
@@ -103,7 +110,7 @@ module lane_port #(
 
     assign req_ready = ready_q;
     assign lookup_valid = head_valid_q;
-    assign lookup_bank = head_q[ENTRY_WIDTH-1:LOOKUP_WIDTH];
+    assign lookup_target = head_q[ENTRY_WIDTH-1:LOOKUP_WIDTH];
     assign lookup_data = head_q[LOOKUP_WIDTH-1:0];
     assign idle = idle_q;
 

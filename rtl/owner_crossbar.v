@@ -72,7 +72,7 @@ module owner_crossbar (
                 .grant   (grant)
             );
 
-            assign check_valid[b] = |grant;
+            assign check_valid[b] = check_ready[b] & (|head_valid);
             assign check_data[b*CHECK_WIDTH +: CHECK_WIDTH] = selected[0] | selected[1] | selected[2] | selected[3] | selected[4];
         end
     endgenerate

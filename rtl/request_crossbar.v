@@ -5,7 +5,7 @@ module request_crossbar (
     input  wire         reset,
 
     input  wire [3:0]   lane_valid,
-    input  wire [7:0]   lane_bank,
+    input  wire [15:0]  lane_target,
     input  wire [403:0] lane_data,
     output wire [3:0]   lane_pop,
 
@@ -40,7 +40,7 @@ module request_crossbar (
 
             // pick one lane that targets this bank
             for (l = 0; l < 4; l = l + 1) begin : g_request
-                assign request[l] = available & lane_valid[l] & (lane_bank[2*l +: 2] == b);
+                assign request[l] = available & lane_valid[l] & lane_target[4*l+b];
             end
 
             round_robin #(
@@ -58,7 +58,7 @@ module request_crossbar (
             assign selected[2] = lane_data[2*LOOKUP_WIDTH +: LOOKUP_WIDTH] & {LOOKUP_WIDTH{grant[4*b+2]}};
             assign selected[3] = lane_data[3*LOOKUP_WIDTH +: LOOKUP_WIDTH] & {LOOKUP_WIDTH{grant[4*b+3]}};
             assign bank_data[b*LOOKUP_WIDTH +: LOOKUP_WIDTH] = selected[0] | selected[1] | selected[2] | selected[3];
-            assign bank_valid[b] = |grant[4*b +: 4];
+            assign bank_valid[b] = |request;
         end
 
         // pop each lane that won a bank

@@ -71,7 +71,7 @@ module response_crossbar (
                 .grant   (grant)
             );
 
-            assign response_valid[l] = |grant;
+            assign response_valid[l] = |head_valid;
             assign response_data[l*RESPONSE_WIDTH +: RESPONSE_WIDTH] = selected[0] | selected[1] | selected[2] | selected[3] | selected[4];
         end
     endgenerate

@@ -128,7 +128,7 @@ module stage2_checker #(
 
     wire [3:0]   lane_idle;
     wire [3:0]   lookup_valid;
-    wire [7:0]   lookup_bank;
+    wire [15:0]  lookup_target;
     wire [403:0] lookup_data;
     wire [3:0]   lookup_pop;
     wire [3:0]   response_valid;
@@ -149,7 +149,7 @@ module stage2_checker #(
                 .req_ready      (lane_req_ready[l]),
                 .req_data       (lane_req_data[128*l +: 128]),
                 .lookup_valid   (lookup_valid[l]),
-                .lookup_bank    (lookup_bank[2*l +: 2]),
+                .lookup_target  (lookup_target[4*l +: 4]),
                 .lookup_data    (lookup_data[101*l +: 101]),
                 .lookup_pop     (lookup_pop[l]),
                 .response_valid (response_valid[l]),
@@ -171,7 +171,7 @@ module stage2_checker #(
         .clk         (clk),
         .reset       (core_reset),
         .lane_valid  (lookup_valid),
-        .lane_bank   (lookup_bank),
+        .lane_target (lookup_target),
         .lane_data   (lookup_data),
         .lane_pop    (lookup_pop),
         .bank_valid  (tlb_lookup_valid),
