@@ -22,9 +22,10 @@ module response_crossbar (
     genvar s;
     generate
         for (l = 0; l < 4; l = l + 1) begin : g_lane
-            wire [4:0]                head_valid;
             wire [RESPONSE_WIDTH-1:0] head [0:4];
+            wire [4:0]                next_valid;
             wire [4:0]                grant;
+            reg  [4:0]                grant_q;
             wire [4:0]                credit;
             wire [RESPONSE_WIDTH-1:0] selected [0:4];
 
@@ -32,6 +33,7 @@ module response_crossbar (
             for (s = 0; s < 5; s = s + 1) begin : g_source
                 wire                      push_valid;
                 wire [RESPONSE_WIDTH-1:0] push_data;
+                reg  [1:0]                occupancy_q;
 
                 if (s < 4) begin : g_bank
                     assign push_valid = bank_valid[4*s+l];
@@ -51,27 +53,44 @@ module response_crossbar (
                     .reset      (reset),
                     .push_valid (push_valid),
                     .push_data  (push_data),
-                    .pop        (grant[s]),
-                    .head_valid (head_valid[s]),
+                    .pop        (grant_q[s]),
+                    .head_valid (),
                     .head_data  (head[s]),
                     .credit     (credit[s]),
                     .empty      ()
                 );
 
-                assign selected[s] = head[s] & {RESPONSE_WIDTH{grant[s]}};
+                // follow the queue's occupancy to know its head one cycle ahead
+                always @(posedge clk) begin
+                    if (reset)
+                        occupancy_q <= 2'd0;
+                    else if (push_valid ^ grant_q[s])
+                        occupancy_q <= push_valid ? occupancy_q + 2'd1 : occupancy_q - 2'd1;
+                end
+
+                assign next_valid[s] = push_valid | occupancy_q[1] | (occupancy_q[0] & ~grant_q[s]);
+                assign selected[s] = head[s] & {RESPONSE_WIDTH{grant_q[s]}};
             end
 
-            // send one response a cycle, round robin by source
+            // The grant is chosen a cycle ahead from the heads that will be
+            // there, so the port sees only a registered select and the mux.
             round_robin #(
                 .WIDTH (5)
             ) u_arbiter (
                 .clk     (clk),
                 .reset   (reset),
-                .request (head_valid),
+                .request (next_valid),
                 .grant   (grant)
             );
 
-            assign response_valid[l] = |head_valid;
+            always @(posedge clk) begin
+                if (reset)
+                    grant_q <= 5'd0;
+                else
+                    grant_q <= grant;
+            end
+
+            assign response_valid[l] = |grant_q;
             assign response_data[l*RESPONSE_WIDTH +: RESPONSE_WIDTH] = selected[0] | selected[1] | selected[2] | selected[3] | selected[4];
         end
     endgenerate
