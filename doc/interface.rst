@@ -406,9 +406,12 @@ Registers
 The registers are read and written through the AXI4-Lite slave as 32-bit
 words. A write is taken when ``awvalid`` and ``wvalid`` are both high; the
 slave then raises ``awready`` and ``wready`` together for one cycle, and
-answers on the B channel. Byte strobes are honoured. A read of an address not
+answers on the B channel. The readies rise in the ``cfg_clk`` cycle after the
+valids, and only once the previous response of the same direction has been
+accepted. Byte strobes are honoured. A read of an address not
 listed returns zero with ``SLVERR``, and a write to it is ignored with
-``SLVERR``.
+``SLVERR``. A write to a read-only register is ignored with ``OKAY``. Address
+bits 1:0 are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -453,8 +456,9 @@ listed returns zero with ``SLVERR``, and a write to it is ignored with
      - ``STATUS``
      - RO
      - 
-     - bit 0 ready for lookups, bit 1 invalidation in progress,
-       bits 12:8 busy walk contexts
+     - bit 0 ready for lookups (low during the start-up sweep and during
+       an invalidation), bit 1 invalidation in progress, bits 12:8 busy walk
+       contexts
    * - 0x01C
      - ``WALKS``
      - RO

@@ -162,9 +162,13 @@ every lane has no lookup outstanding, the walker is idle with every fill
 credit returned and every fill buffer is empty, and then sweeps. A sweep step
 reads one index of every cache and writes it back with matching entries
 cleared; the engine issues a step every second cycle for indices 0 to 255
-(TLB banks ignore indices above 63). After the last write the engine raises
-``inval_ready`` for one cycle. The same sweep, of kind all, runs after every
-release of the core reset, with the lanes and the invalidation port closed.
+(TLB banks ignore indices above 63). The engine counts eight more cycles after
+the last step, so that the last write has landed in every cache, then raises
+``inval_ready`` for one cycle and opens the lanes in the same cycle. Its
+registered copy of ``inval_valid`` is masked in that cycle, so the completed
+command does not start a second run, and a new command that is already valid
+starts two cycles later. The same sweep, of kind all, runs after every release
+of the core reset, with the lanes and the invalidation port closed.
 
 Units
 -----
@@ -393,9 +397,48 @@ descriptor of every walk that reads one. The walker's copy of the ownership
 table base is loaded from ``config_regs`` in every cycle where no lane has a
 lookup outstanding.
 
+A new TLB walk first looks up the walk cache, three cycles ahead of its first
+read. A hit starts the walk at level 3 with the cached table. The walker never
+sees a disabled lookup, because the TLB bank answers it without a miss.
+
+A walk that ends in a translation fault or an external abort answers the lane
+and raises its own fault record (source 0). A walk that translates sends its
+TLB fill and forwards the lookup with preset 0, or with preset 2 when the final
+descriptor refuses the access, so the ownership bank raises the record of a
+permission fault. An ownership fetch writes its line into the bank's fill
+buffer in the cycle after the beat. A line that returns while that fill buffer
+has no free credit is read again, because the beat cannot wait. The fetch then
+answers the lane with its verdict, and raises a record for an ownership fault
+or an external abort (the host page is kept in the record, level is zero). One
+context finishes per cycle, round robin among those whose credits are
+available, so each kind of transfer has one data register shared by its four
+destinations.
+
+The walk cache takes one request per cycle. A lookup reads both ways and
+answers three cycles later. A fill and a sweep step read both ways, and write
+the chosen way (the way that already holds the VMID and region, else an
+invalid way, else the way after the last one evicted) or clear the matching
+entries in the next cycle, so ``cache_req_ready`` is low in the cycle after a
+fill. The walker holds one pending walk cache fill and drops a second one that
+arrives while the first still waits, which costs only a later miss. No walk
+cache request meets a sweep step, because the walker is idle during a sweep.
+
 The AXI read master is reset only when both synchronized resets are asserted.
 A core reset alone marks every outstanding read for discard; the walker may
 issue again once the last of them has returned.
+
+Fault queue
+-----------
+
+The five sources are registered at the input. In each cycle the merge buffer
+takes the registered records in the order walker, ownership banks 0 to 3, as
+long as it had room at the start of the cycle. A record that leaves the buffer
+in the same cycle does not make room for a new one. The buffer writes one
+record per cycle into the two register files, and the queue reads ahead into
+an output register and a spare, so the fault port can send one record per
+cycle. The drop counter and ``OVERFLOW`` are cleared while ``fault_clear`` is
+high (two ``clk`` cycles), and a record dropped in those cycles is still
+counted.
 
 Clocks, resets and scan
 -----------------------
