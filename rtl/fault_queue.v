@@ -167,6 +167,16 @@ module fault_queue (
     assign held = {1'b0, head_valid_q} + {1'b0, spare_valid_q} + {1'b0, read_pending_q} - {1'b0, output_fire};
     assign queue_read = (queue_count_q != 7'd0) & (held <= 2'd1);
 
+    // The read decision follows fault_ready late in the cycle, so it only
+    // selects between counts prepared from registers.
+    wire [6:0] queue_count_kept;
+    wire [6:0] queue_count_read;
+    wire [5:0] queue_read_next;
+
+    assign queue_count_kept = queue_count_q + {6'd0, merge_pop};
+    assign queue_count_read = queue_count_q - {6'd0, ~merge_pop};
+    assign queue_read_next = queue_read_q + 6'd1;
+
     always @(posedge clk) begin
         if (reset) begin
             queue_count_q <= 7'd0;
@@ -174,9 +184,9 @@ module fault_queue (
             queue_read_q <= 6'd0;
             read_pending_q <= 1'b0;
         end else begin
-            queue_count_q <= queue_count_q + {6'd0, merge_pop} - {6'd0, queue_read};
+            queue_count_q <= queue_read ? queue_count_read : queue_count_kept;
             queue_write_q <= queue_write_q + {5'd0, merge_pop};
-            queue_read_q <= queue_read_q + {5'd0, queue_read};
+            queue_read_q <= queue_read ? queue_read_next : queue_read_q;
             read_pending_q <= queue_read;
         end
     end
@@ -213,19 +223,22 @@ module fault_queue (
     assign fault_valid = head_valid_q;
     assign fault_data = {23'd0, head_q & {RECORD_WIDTH{head_valid_q}}};
 
-    // Overflow flag and drop counter
+    // Overflow flag and drop counter, one cycle behind the merge buffer
+    reg  [2:0]  drop_count_q;
     reg         overflow_q;
     reg  [31:0] drops_q;
     wire [32:0] drops_sum;
 
-    assign drops_sum = {1'b0, drops_q & {32{~fault_clear}}} + {30'd0, drop_count};
+    assign drops_sum = {1'b0, drops_q & {32{~fault_clear}}} + {30'd0, drop_count_q};
 
     always @(posedge clk) begin
         if (reset) begin
+            drop_count_q <= 3'd0;
             overflow_q <= 1'b0;
             drops_q <= 32'd0;
         end else begin
-            overflow_q <= (overflow_q & ~fault_clear) | (drop_count != 3'd0);
+            drop_count_q <= drop_count;
+            overflow_q <= (overflow_q & ~fault_clear) | (drop_count_q != 3'd0);
             drops_q <= drops_sum[32] ? 32'hFFFF_FFFF : drops_sum[31:0];
         end
     end

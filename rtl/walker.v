@@ -193,6 +193,8 @@ module walker #(
     reg  [3*WALKS-1:0]  verdict_q;
     reg  [WALKS-1:0]    read_allowed_q;
     reg  [WALKS-1:0]    write_allowed_q;
+    reg  [2*WALKS-1:0]  tlb_bank_q;
+    reg  [2*WALKS-1:0]  owner_bank_q;
     reg  [4:0]          busy_count_q;
     reg                 free_one_q;
     reg                 free_two_q;
@@ -292,17 +294,27 @@ module walker #(
     wire [WALKS-1:0] read_request;
     wire [WALKS-1:0] read_grant;
     wire             read_issue;
+    wire             read_take;
     reg  [4:0]       read_index;
     reg              read_owner;
     reg  [1:0]       read_level;
     reg  [35:0]      read_ipa_page;
     reg  [35:0]      read_page;
     reg  [8:0]       read_table_index;
+    reg              read_valid_q;
+    reg  [4:0]       read_index_q;
+    reg              read_owner_q;
+    reg  [35:0]      read_page_q;
+    reg  [8:0]       read_table_index_q;
     wire [35:0]      line_page;
+
+    // The chosen read waits in a request register, so that the address adder
+    // sits behind a register and not behind the arbiter.
+    assign read_take = ~read_valid_q | rd_req_ready;
 
     generate
         for (c = 0; c < WALKS; c = c + 1) begin : g_read_request
-            assign read_request[c] = busy_q[c] & (state_q[2*c +: 2] == STATE_READ) & rd_req_ready;
+            assign read_request[c] = busy_q[c] & (state_q[2*c +: 2] == STATE_READ) & read_take;
         end
     endgenerate
 
@@ -344,13 +356,29 @@ module walker #(
         endcase
     end
 
-    // the line of four records holding host page p is at base + 4 p
-    assign line_page = owner_base_q + {10'd0, read_page[35:10]};
+    always @(posedge clk) begin
+        if (reset)
+            read_valid_q <= 1'b0;
+        else if (read_take)
+            read_valid_q <= read_issue;
+    end
 
-    assign rd_req_valid = read_issue;
-    assign rd_req_addr = read_owner ? {line_page, read_page[9:2], 4'd0} : {read_page, read_table_index, 3'd0};
-    assign rd_req_id = read_index;
-    assign rd_req_line = read_owner;
+    always @(posedge clk) begin
+        if (read_issue) begin
+            read_index_q <= read_index;
+            read_owner_q <= read_owner;
+            read_page_q <= read_page;
+            read_table_index_q <= read_table_index;
+        end
+    end
+
+    // the line of four records holding host page p is at base + 4 p
+    assign line_page = owner_base_q + {10'd0, read_page_q[35:10]};
+
+    assign rd_req_valid = read_valid_q;
+    assign rd_req_addr = read_owner_q ? {line_page, read_page_q[9:2], 4'd0} : {read_page_q, read_table_index_q, 3'd0};
+    assign rd_req_id = read_index_q;
+    assign rd_req_line = read_owner_q;
 
     // Returning beats
 
@@ -520,6 +548,11 @@ module walker #(
     wire [WALKS-1:0] finish_request;
     wire [WALKS-1:0] finish_grant;
     wire             finish;
+    reg              finish_valid_q;
+    reg  [WALKS-1:0] finish_grant_q;
+    reg  [3:0]       tlb_fill_send_q;
+    reg  [3:0]       forward_send_q;
+    reg  [3:0]       response_send_q;
     reg              finish_owner;
     reg  [2:0]       finish_verdict;
     reg  [1:0]       finish_level;
@@ -531,24 +564,18 @@ module walker #(
     reg  [1:0]       finish_lane;
     reg              finish_read;
     reg              finish_write;
+    reg  [1:0]       finish_owner_bank;
     wire             finish_forward;
-    wire [1:0]       finish_tlb_bank;
-    wire [1:0]       finish_owner_bank;
+    wire [WALKS-1:0] forward_path;
 
+    // a walk that translated goes on to the ownership bank, the rest answer
+    // the lane directly
     generate
         for (c = 0; c < WALKS; c = c + 1) begin : g_finish_request
-            wire       forward_path;
-            wire [1:0] tlb_bank;
-            wire [1:0] owner_bank;
-
-            // a walk that translated goes on to the ownership bank, the rest
-            // answer the lane directly
-            assign forward_path = ~owner_q[c] & ~verdict_q[3*c] & ~verdict_q[3*c+2];
-            assign tlb_bank = ipa_page_q[36*c +: 2] ^ vmid_q[16*c +: 2];
-            assign owner_bank = page_q[36*c+2 +: 2] ^ page_q[36*c+12 +: 2];
+            assign forward_path[c] = ~owner_q[c] & ~verdict_q[3*c] & ~verdict_q[3*c+2];
             assign finish_request[c] = busy_q[c] & (state_q[2*c +: 2] == STATE_DONE)
-                                       & (forward_path ? (tlb_fill_available[tlb_bank] & forward_available[owner_bank])
-                                                       : response_available[lane_q[2*c +: 2]]);
+                                       & (forward_path[c] ? (tlb_fill_available[tlb_bank_q[2*c +: 2]] & forward_available[owner_bank_q[2*c +: 2]])
+                                                          : response_available[lane_q[2*c +: 2]]);
         end
     endgenerate
 
@@ -563,6 +590,42 @@ module walker #(
 
     assign finish = |finish_grant;
 
+    // take the credits in the grant cycle
+    always @(*) begin
+        tlb_fill_send = 4'd0;
+        forward_send = 4'd0;
+        response_send = 4'd0;
+        for (k = 0; k < WALKS; k = k + 1) begin
+            if (finish_grant[k] & forward_path[k]) begin
+                tlb_fill_send = tlb_fill_send | (4'd1 << tlb_bank_q[2*k +: 2]);
+                forward_send = forward_send | (4'd1 << owner_bank_q[2*k +: 2]);
+            end
+            if (finish_grant[k] & ~forward_path[k])
+                response_send = response_send | (4'd1 << lane_q[2*k +: 2]);
+        end
+    end
+
+    // The payload is built in the next cycle from the freed context, whose
+    // fields can be overwritten by a new start only at the end of that cycle.
+    always @(posedge clk) begin
+        if (reset) begin
+            finish_valid_q <= 1'b0;
+            tlb_fill_send_q <= 4'd0;
+            forward_send_q <= 4'd0;
+            response_send_q <= 4'd0;
+        end else begin
+            finish_valid_q <= finish;
+            tlb_fill_send_q <= tlb_fill_send;
+            forward_send_q <= forward_send;
+            response_send_q <= response_send;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (finish)
+            finish_grant_q <= finish_grant;
+    end
+
     always @(*) begin
         finish_owner = 1'b0;
         finish_verdict = 3'd0;
@@ -575,8 +638,9 @@ module walker #(
         finish_lane = 2'd0;
         finish_read = 1'b0;
         finish_write = 1'b0;
+        finish_owner_bank = 2'd0;
         for (k = 0; k < WALKS; k = k + 1) begin
-            if (finish_grant[k]) begin
+            if (finish_grant_q[k]) begin
                 finish_owner = finish_owner | owner_q[k];
                 finish_verdict = finish_verdict | verdict_q[3*k +: 3];
                 finish_level = finish_level | level_q[2*k +: 2];
@@ -588,21 +652,12 @@ module walker #(
                 finish_lane = finish_lane | lane_q[2*k +: 2];
                 finish_read = finish_read | read_allowed_q[k];
                 finish_write = finish_write | write_allowed_q[k];
+                finish_owner_bank = finish_owner_bank | owner_bank_q[2*k +: 2];
             end
         end
     end
 
     assign finish_forward = ~finish_owner & ~finish_verdict[0] & ~finish_verdict[2];
-    assign finish_tlb_bank = finish_ipa_page[1:0] ^ finish_vmid[1:0];
-    assign finish_owner_bank = finish_page[3:2] ^ finish_page[13:12];
-
-    always @(*) begin
-        for (k = 0; k < 4; k = k + 1) begin
-            tlb_fill_send[k] = finish & finish_forward & (finish_tlb_bank == k[1:0]);
-            forward_send[k] = finish & finish_forward & (finish_owner_bank == k[1:0]);
-            response_send[k] = finish & ~finish_forward & (finish_lane == k[1:0]);
-        end
-    end
 
     // register the transfers; one context finishes a cycle, so each kind
     // has one data register shared by its four destinations
@@ -627,22 +682,22 @@ module walker #(
             walk_rsp_valid_q <= 4'd0;
             walk_fault_valid_q <= 1'b0;
         end else begin
-            tlb_fill_valid_q <= tlb_fill_send;
-            forward_valid_q <= forward_send;
-            walk_rsp_valid_q <= response_send;
-            walk_fault_valid_q <= finish & ~finish_forward & (finish_verdict != VERDICT_OK);
+            tlb_fill_valid_q <= tlb_fill_send_q;
+            forward_valid_q <= forward_send_q;
+            walk_rsp_valid_q <= response_send_q;
+            walk_fault_valid_q <= finish_valid_q & ~finish_forward & (finish_verdict != VERDICT_OK);
         end
     end
 
     always @(posedge clk) begin
-        if (finish & finish_forward) begin
+        if (finish_valid_q & finish_forward) begin
             tlb_fill_data_q <= {finish_owner_bank, finish_write, finish_read, finish_page, finish_vmid, finish_ipa_page};
             forward_data_q <= {finish_verdict, finish_lane, finish_tag, finish_access, finish_vmid, finish_page, finish_ipa_page};
         end
     end
 
     always @(posedge clk) begin
-        if (finish & ~finish_forward) begin
+        if (finish_valid_q & ~finish_forward) begin
             walk_rsp_data_q <= {finish_tag, finish_verdict, finish_page & {36{response_page_kept}}};
             walk_fault_data_q <= {finish_owner ? 2'd0 : finish_level, finish_verdict, finish_access, finish_lane, finish_tag, finish_vmid,
                                   finish_page & {36{fault_page_kept}}, finish_ipa_page};
@@ -720,6 +775,7 @@ module walker #(
                     access_q[2*c +: 2] <= start_access;
                     tag_q[8*c +: 8] <= start_tag;
                     lane_q[2*c +: 2] <= start_lane;
+                    tlb_bank_q[2*c +: 2] <= start_ipa_page[1:0] ^ start_vmid[1:0];
                 end
             end
 
@@ -739,6 +795,7 @@ module walker #(
                     verdict_q[3*c +: 3] <= beat_verdict;
                     read_allowed_q[c] <= descriptor[6];
                     write_allowed_q[c] <= descriptor[7];
+                    owner_bank_q[2*c +: 2] <= output_page[3:2] ^ output_page[13:12];
                 end
             end
         end
@@ -773,7 +830,7 @@ module walker #(
             idle_q <= 1'b0;
         else
             idle_q <= ~(|busy_q) & (&tlb_queue_empty) & (&owner_queue_empty) & (&tlb_fill_returned) & (&owner_fill_returned)
-                      & ~cache_fill_pending_q;
+                      & ~cache_fill_pending_q & ~finish_valid_q;
     end
 
     assign walker_idle = idle_q;
