@@ -57,7 +57,9 @@ receiver.
 
 The lane's response arbiter drives ``lane_rsp_valid`` and ``lane_rsp_data``
 from the heads of its response queues in the cycle after edge 8, so a hit is
-answered 8 cycles after its handshake. The edge numbers count from the
+answered 8 cycles after its handshake. The arbiter makes its choice at edge 8
+from the heads that the queues will hold after that edge, and registers it,
+so the path to the port is a registered select and the data mux. The edge numbers count from the
 handshake cycle, which ends at edge 1.
 
 Credits
