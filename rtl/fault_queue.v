@@ -57,9 +57,10 @@ module fault_queue (
     reg  [3:0]                merge_count_q;
     reg  [2:0]                merge_write_q;
     reg  [2:0]                merge_read_q;
-    reg  [6:0]                queue_count_q;
-    reg  [5:0]                queue_write_q;
-    reg  [5:0]                queue_read_q;
+    reg  [6:0]                queue_write_q;
+    reg  [6:0]                queue_read_q;
+    wire                      queue_full;
+    wire                      queue_empty;
 
     reg  [3*SOURCES-1:0]      rank;
     reg  [SOURCES-1:0]        accepted;
@@ -110,7 +111,7 @@ module fault_queue (
     endgenerate
 
     // move one record a cycle into the queue
-    assign merge_pop = (merge_count_q != 4'd0) & ~queue_count_q[6];
+    assign merge_pop = (merge_count_q != 4'd0) & ~queue_full;
     assign merge_head = merge_q[merge_read_q*RECORD_WIDTH +: RECORD_WIDTH];
 
     always @(posedge clk) begin
@@ -138,54 +139,49 @@ module fault_queue (
     reg                     spare_valid_q;
     reg  [RECORD_WIDTH-1:0] spare_q;
     wire [1:0]              held;
+    wire [6:0]              queue_read_next;
 
     regfile_64x64 u_low_ram (
         .clk           (clk),
         .write         (merge_pop),
-        .write_address (queue_write_q),
+        .write_address (queue_write_q[5:0]),
         .write_data    (merge_head[63:0]),
         .read          (queue_read),
-        .read_address  (queue_read_q),
+        .read_address  (queue_read_q[5:0]),
         .read_data     (low_read_data)
     );
 
     regfile_64x64 u_high_ram (
         .clk           (clk),
         .write         (merge_pop),
-        .write_address (queue_write_q),
+        .write_address (queue_write_q[5:0]),
         .write_data    ({23'd0, merge_head[RECORD_WIDTH-1:64]}),
         .read          (queue_read),
-        .read_address  (queue_read_q),
+        .read_address  (queue_read_q[5:0]),
         .read_data     (high_read_data)
     );
 
     assign read_record = {high_read_data[RECORD_WIDTH-65:0], low_read_data};
 
+    // Pointers carry a wrap bit, so full and empty come from registers alone.
+    assign queue_empty = (queue_write_q == queue_read_q);
+    assign queue_full = (queue_write_q[5:0] == queue_read_q[5:0]) & (queue_write_q[6] != queue_read_q[6]);
+
     // Read ahead only while the output registers have room for the record
     // in flight, because the register file does not hold its read data.
+    // fault_ready arrives late, so it enters the decision last.
     assign output_fire = head_valid_q & fault_ready;
-    assign held = {1'b0, head_valid_q} + {1'b0, spare_valid_q} + {1'b0, read_pending_q} - {1'b0, output_fire};
-    assign queue_read = (queue_count_q != 7'd0) & (held <= 2'd1);
-
-    // The read decision follows fault_ready late in the cycle, so it only
-    // selects between counts prepared from registers.
-    wire [6:0] queue_count_kept;
-    wire [6:0] queue_count_read;
-    wire [5:0] queue_read_next;
-
-    assign queue_count_kept = queue_count_q + {6'd0, merge_pop};
-    assign queue_count_read = queue_count_q - {6'd0, ~merge_pop};
-    assign queue_read_next = queue_read_q + 6'd1;
+    assign held = {1'b0, head_valid_q} + {1'b0, spare_valid_q} + {1'b0, read_pending_q};
+    assign queue_read = ~queue_empty & ((held <= 2'd1) | ((held == 2'd2) & output_fire));
+    assign queue_read_next = queue_read_q + 7'd1;
 
     always @(posedge clk) begin
         if (reset) begin
-            queue_count_q <= 7'd0;
-            queue_write_q <= 6'd0;
-            queue_read_q <= 6'd0;
+            queue_write_q <= 7'd0;
+            queue_read_q <= 7'd0;
             read_pending_q <= 1'b0;
         end else begin
-            queue_count_q <= queue_read ? queue_count_read : queue_count_kept;
-            queue_write_q <= queue_write_q + {5'd0, merge_pop};
+            queue_write_q <= queue_write_q + {6'd0, merge_pop};
             queue_read_q <= queue_read ? queue_read_next : queue_read_q;
             read_pending_q <= queue_read;
         end

@@ -61,7 +61,7 @@ module inval_engine (
 
     assign start = (state_q == STATE_IDLE) & command_valid_q & ~ready_q;
 
-    // Drain: four idle cycles in a row
+    // Count idle cycles for the drain
     assign drained = lanes_idle & walker_idle & banks_idle;
 
     always @(posedge clk) begin
@@ -83,7 +83,7 @@ module inval_engine (
             step_count_q <= 10'd0;
     end
 
-    // State machine; a core reset starts the sweep of every entry
+    // Step the state machine, from the full sweep after a core reset
     always @(posedge clk) begin
         if (reset) begin
             state_q <= STATE_DRAIN;

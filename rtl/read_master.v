@@ -83,16 +83,22 @@ module read_master (
         end
     end
 
-    // Count reads in flight
+    // Count reads in flight; both handshakes arrive late from the fabric, so
+    // they only select between counts prepared from the register
+    wire [4:0] outstanding_up;
+    wire [4:0] outstanding_down;
+
     assign beat = m_axi_rvalid;
+    assign outstanding_up = outstanding_q + 5'd1;
+    assign outstanding_down = outstanding_q - 5'd1;
 
     always @(posedge clk) begin
         if (reset)
             outstanding_q <= 5'd0;
         else if (address_fire & ~beat)
-            outstanding_q <= outstanding_q + 5'd1;
+            outstanding_q <= outstanding_up;
         else if (beat & ~address_fire)
-            outstanding_q <= outstanding_q - 5'd1;
+            outstanding_q <= outstanding_down;
     end
 
     // Discard beats from before a core reset until every read has returned

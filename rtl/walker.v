@@ -222,8 +222,8 @@ module walker #(
     reg  [4:0]          allocate_index;
     reg                 allocate_found;
 
-    // take TLB misses only with two contexts free, so that an ownership
-    // fetch always finds one
+    // Take TLB misses only with two contexts free, so that an ownership
+    // fetch always finds one.
     assign cache_fill_send = cache_fill_pending_q & cache_req_ready;
     assign start_request[3:0] = tlb_head_valid & {4{free_two_q & cache_req_ready & ~cache_fill_pending_q}};
     assign start_request[7:4] = owner_head_valid & {4{free_one_q}};
@@ -568,8 +568,7 @@ module walker #(
     wire             finish_forward;
     wire [WALKS-1:0] forward_path;
 
-    // a walk that translated goes on to the ownership bank, the rest answer
-    // the lane directly
+    // send a translated walk on to the ownership bank, answer the rest
     generate
         for (c = 0; c < WALKS; c = c + 1) begin : g_finish_request
             assign forward_path[c] = ~owner_q[c] & ~verdict_q[3*c] & ~verdict_q[3*c+2];
@@ -659,8 +658,8 @@ module walker #(
 
     assign finish_forward = ~finish_owner & ~finish_verdict[0] & ~finish_verdict[2];
 
-    // register the transfers; one context finishes a cycle, so each kind
-    // has one data register shared by its four destinations
+    // One context finishes per cycle, so each kind of transfer has one data
+    // register for its four destinations.
     reg  [3:0]                tlb_fill_valid_q;
     reg  [TLB_FILL_WIDTH-1:0] tlb_fill_data_q;
     reg  [3:0]                forward_valid_q;
