@@ -87,9 +87,8 @@ module lane_port #(
             spare_q <= entry;
     end
 
-    // count lookups not yet answered
-    // The response arrives late in the cycle, so it only selects between
-    // results prepared from the registered count.
+    // Count the lookups not yet answered. The response arrives late in the
+    // cycle, so it only selects between results prepared from the register.
     assign count_change = accept ^ response_valid;
     assign idle_d = count_change ? (response_valid & (outstanding_q == {{(COUNT_WIDTH-1){1'b0}}, 1'b1})) : idle_q;
 
