@@ -132,9 +132,11 @@ context. The walker reads the 16-byte line, writes it into the ownership bank's
 fill buffer, checks the record itself and sends the verdict to the lane's
 walker response queue, so the lookup does not pass the bank a second time.
 
-Each bank serves its fill buffer ahead of lookups. A TLB fill reads the set
-and writes it back in the next cycle with the new entry merged in, and lookups
-wait for both cycles. It replaces the way that already holds the same VMID and
+Each bank serves its fill buffer ahead of lookups. A TLB fill reads its set
+twice and writes it back in the third cycle with the new entry merged in, and
+lookups wait for all three cycles. The first read chooses the way and the
+second supplies the word, so no compare lies between a macro output and the
+write data. A fill replaces the way that already holds the same VMID and
 IPA page, else the first invalid way, else the way named by the bank's
 round-robin counter, which then advances. An ownership fill replaces the whole
 line, so it is written in one cycle without a read.
