@@ -182,6 +182,8 @@ module walk_cache (
             victim_q <= ~victim_q;
     end
 
+    // A sweep of kind all writes every way whatever its valid bit, so that
+    // memory that powered up unknown is cleared too.
     // A range removes every 2 MB region that it overlaps, so region bits
     // below the range size are not compared.
     generate
@@ -190,8 +192,8 @@ module walk_cache (
         end
     endgenerate
 
-    assign way0_swept = way0_valid & ((sweep_kind_q == KIND_ALL) | ((way0_read[42:27] == sweep_vmid_q) & ((sweep_kind_q == KIND_VMID) | (((way0_read[26:0] ^ sweep_region_q) & range_mask) == 27'd0))));
-    assign way1_swept = way1_valid & ((sweep_kind_q == KIND_ALL) | ((way1_read[42:27] == sweep_vmid_q) & ((sweep_kind_q == KIND_VMID) | (((way1_read[26:0] ^ sweep_region_q) & range_mask) == 27'd0))));
+    assign way0_swept = (sweep_kind_q == KIND_ALL) | (way0_valid & (way0_read[42:27] == sweep_vmid_q) & ((sweep_kind_q == KIND_VMID) | (((way0_read[26:0] ^ sweep_region_q) & range_mask) == 27'd0)));
+    assign way1_swept = (sweep_kind_q == KIND_ALL) | (way1_valid & (way1_read[42:27] == sweep_vmid_q) & ((sweep_kind_q == KIND_VMID) | (((way1_read[26:0] ^ sweep_region_q) & range_mask) == 27'd0)));
 
     // write the fill, or clear the swept entries
     assign way0_write = sweep_write_q ? way0_swept : ~fill_way;
