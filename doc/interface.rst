@@ -462,7 +462,7 @@ bits 1:0 are ignored.
    * - 0x01C
      - ``WALKS``
      - RO
-     - 16
+     - 8
      - number of walk contexts
 
 ``CONTROL``, ``OWNER_BASE_LO`` and ``OWNER_BASE_HI`` are reset by

@@ -392,6 +392,11 @@ timed as ordinary paths between ``cfg_clk`` and ``clk``.
 Walker
 ------
 
+The block is built with ``WALKS`` = 8. The first synthesis, at 16 contexts,
+gave 88,384 cells against the estimate of 48,000, and 8 is the accepted count
+nearest that estimate. The count sets the miss bandwidth only: a hit never
+waits for a context.
+
 Each context holds one lookup and steps through: walk cache lookup, read of
 each level's descriptor, then fill and forward, or the ownership line read,
 then fill and verdict. One new read address leaves per cycle at most, chosen

@@ -1,7 +1,7 @@
 // Stage-2 ownership checker
 
 module stage2_checker #(
-    parameter WALKS = 16
+    parameter WALKS = 8
 ) (
     input  wire         clk,
     input  wire         rst_n,
