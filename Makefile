@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/stage2_checker.toml
 
-.PHONY: all lint bench model signoff ci check clean
+.PHONY: all lint bench model signoff ci check check-floorplan clean
 
 all: place
 
@@ -31,6 +31,10 @@ clean:
 	rm -rf build/flow build/signoff
 
 -include flow/flow.mk
+
+# Hold the placed design to the floorplan and scan targets
+check-floorplan:
+	openroad -no_init -exit scripts/check_floorplan.tcl
 
 # CI checks: function, flow through global placement, early sign-off, floorplan
 check:

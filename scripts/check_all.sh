@@ -40,7 +40,7 @@ step function signoff_verdict build/ci/function --only lock,design,bench,mutants
 step flow make ci-place
 
 # Judge constraints and taps on the placed database
-step early signoff_verdict build/ci/early --early build/flow/3_global_place.odb
+step early signoff_verdict build/ci/early --early build/flow/global_place.odb
 
 # Hold the placement to the floorplan targets
 step floorplan make check-floorplan
