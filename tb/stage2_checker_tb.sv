@@ -176,6 +176,7 @@ module stage2_checker_tb;
     // Bench state
 
     string     test_name = "workload";
+    int        walks = 8;
     bit        trace = 1'b0;
     longint    cycle = 0;
     longint    watchdog_cycles = 60000;
@@ -294,6 +295,9 @@ module stage2_checker_tb;
     int          w_wait = 0;
     int          b_wait = 0;
     int          r_wait = 0;
+    int          write_age = 0;
+    int          read_age = 0;
+    bit          cfg_crossed_reset = 1'b0;
     longint      cfg_busy_since = 0;
     bit          previous_bvalid = 1'b0;
     bit          previous_bready = 1'b0;
@@ -609,6 +613,9 @@ module stage2_checker_tb;
         w_wait = cfg_op.w_lag;
         b_wait = cfg_op.b_delay;
         r_wait = cfg_op.r_delay;
+        write_age = 0;
+        read_age = 0;
+        cfg_crossed_reset = cfg_in_reset;
         if (cfg_op.do_write) begin
             s_axil_awvalid <= 1'b1;
             s_axil_awaddr <= cfg_op.write_address;
@@ -667,6 +674,21 @@ module stage2_checker_tb;
                 s_axil_araddr <= 12'($urandom);
             end
             return;
+        end
+
+        // The readies rise in the cfg_clk cycle after the valids, since the
+        // previous response of each direction has always been taken here.
+        if (cfg_in_reset)
+            cfg_crossed_reset = 1'b1;
+        if (write_phase == 1 && s_axil_awvalid && s_axil_wvalid) begin
+            write_age++;
+            if (!cfg_crossed_reset && (s_axil_awready != (write_age == 2)))
+                fail($sformatf("awready %0d in cfg_clk cycle %0d of the write valids", s_axil_awready, write_age));
+        end
+        if (read_phase == 1 && s_axil_arvalid) begin
+            read_age++;
+            if (!cfg_crossed_reset && (s_axil_arready != (read_age == 2)))
+                fail($sformatf("arready %0d in cfg_clk cycle %0d of arvalid", s_axil_arready, read_age));
         end
 
         // address and data
@@ -1002,6 +1024,7 @@ module stage2_checker_tb;
 
     // Both resets together, then the ownership table base and ENABLE
     task automatic power_up(bit enable = 1'b1);
+        bit [31:0] data;
         model::owner_base = TABLE_BASE;
         tick(16);
         @(negedge clk);
@@ -1015,6 +1038,9 @@ module stage2_checker_tb;
         fabric_reset = 1'b0;
         note("resets released");
         wait_ready_for_lookups();
+        cfg_read(REG_WALKS, data);
+        walks = data;
+        memory.walks = data;
         if (enable) begin
             set_owner_base(TABLE_BASE);
             cfg_write(REG_CONTROL, 32'h1);
@@ -1149,6 +1175,24 @@ module stage2_checker_tb;
         end
     endtask
 
+    // Run one lookup alone and count the reads it makes; a negative count is not checked
+    task automatic expect_reads(int lane, target_t target, int descriptors, int lines, string what);
+        int reads_before;
+        int lines_before;
+        int reads_seen;
+        int lines_seen;
+        wait_idle();
+        reads_before = memory.reads;
+        lines_before = memory.line_reads;
+        queue_lookup(lane, tables::request_for(target));
+        wait_idle();
+        lines_seen = memory.line_reads - lines_before;
+        reads_seen = memory.reads - reads_before - lines_seen;
+        if (reads_seen != descriptors || (lines >= 0 && lines_seen != lines))
+            fail($sformatf("%s: %0d descriptor and %0d line reads, expected %0d and %0d",
+                           what, reads_seen, lines_seen, descriptors, lines));
+    endtask
+
     task automatic finish_run();
         wait_idle();
         tick(20);
@@ -1243,6 +1287,8 @@ module stage2_checker_tb;
         note($sformatf("window of %0d cycles, %0d responses", window_last - window_first + 1, window_responses));
         $display("FIGURE lookups_per_kcycle %0d", rate);
         $display("FIGURE hit_latency_cycles %0d", window_latency);
+        if (rate < 4000 || window_latency > 8)
+            fail("hits spread over the banks must be answered four a cycle within 8 cycles");
 
         note("mixed traffic with misses, faults and invalidations");
         set_memory(80, 4, 40);
@@ -1282,6 +1328,12 @@ module stage2_checker_tb;
         target_t targets [$];
         target_t shared [$];
         target_t together [$];
+        target_t first;
+        target_t neighbour;
+        target_t same_line;
+        target_t far;
+        target_t hole;
+        target_t block;
 
         watchdog_cycles = 40000;
         tables::make_vms();
@@ -1291,11 +1343,30 @@ module stage2_checker_tb;
                     targets.push_back(tables::make_target(kind, vm, $urandom_range(3), $urandom_range(3)));
         for (int n = 0; n < 12; n++)
             shared.push_back(tables::make_target(KIND_OK, 2, $urandom_range(3), $urandom_range(3)));
+        first = tables::make_placed(4, 0, 5, 1, 200, 0, 28'h0123400, 24'h5B0000);
+        neighbour = tables::make_placed(4, 1, 9, 2, 201, 1, 28'h0123400, 24'h5B0000);
+        same_line = tables::make_placed(4, 2, 13, 1, 200, 1, 28'h0123400, 24'h5B0000);
+        far = tables::make_placed(4, 3, 17, 3, 202, 2, 28'h0123600, 24'h5B0000);
+        hole = first;
+        hole.ipa_page = model::ipa_in_bank(tables::vm_id[4], 2'd0, 6'd30, 28'h0123400);
+        hole.access = 2'd0;
+        block = tables::make_target(KIND_BLOCK_L2, 4, 1, 1);
         for (int n = 0; n < 8; n++)
             together.push_back(tables::make_target($urandom_range(1) ? KIND_OK : KIND_OK_READ, 3, $urandom_range(3),
                                            $urandom_range(3)));
 
         power_up();
+        note("reads of single walks");
+        set_memory(70, 1, 20);
+        expect_reads(0, first, 4, 1, "cold walk");
+        expect_reads(1, first, 0, 0, "hit in both caches");
+        expect_reads(2, neighbour, 1, 1, "walk from the cached level-2 descriptor");
+        expect_reads(3, same_line, 1, 0, "walk to a record of a cached line");
+        expect_reads(0, far, 4, 1, "walk in another 2 MB region");
+        expect_reads(1, hole, 1, 0, "translation fault at level 3 from the walk cache");
+        expect_reads(2, block, 3, 1, "2 MB block");
+        expect_reads(3, first, 0, 0, "hit after other walks");
+
         set_memory(60, 1, 80);
         fault_ready_percent = 50;
         set_gaps(40);
@@ -1354,13 +1425,13 @@ module stage2_checker_tb;
         for (int lane = 0; lane < 4; lane++)
             foreach (storm[lane][n])
                 queue_lookup(lane, tables::request_for(storm[lane][n]));
-        wait_outstanding_reads(15);
+        wait_outstanding_reads(walks - 1);
         tick(100);
-        if (memory.outstanding_count != 15)
-            fail($sformatf("%0d reads outstanding with TLB walks alone, expected 15 (one context kept back)",
-                           memory.outstanding_count));
-        cfg_expect(REG_STATUS, 32'h0000_0F01);
-        note("15 walks hold contexts; releasing the read data");
+        if (memory.outstanding_count != walks - 1)
+            fail($sformatf("%0d reads outstanding with TLB walks alone, expected %0d (one context kept back)",
+                           memory.outstanding_count, walks - 1));
+        cfg_expect(REG_STATUS, ((walks - 1) << 8) | 1);
+        note($sformatf("%0d walks hold contexts; releasing the read data", walks - 1));
         memory.hold = 1'b0;
         wait_idle(30000);
 
@@ -1375,16 +1446,16 @@ module stage2_checker_tb;
         for (int lane = 1; lane < 4; lane++)
             foreach (second[lane][n])
                 queue_lookup(lane, tables::request_for(second[lane][n]));
-        wait_outstanding_reads(15);
+        wait_outstanding_reads(walks - 1);
         tick(40);
         for (int pass = 0; pass < 3; pass++)
             for (int k = 0; k < 8; k++)
                 queue_lookup(0, tables::request_for(tables::with_access(hot[k])));
         tick(100);
-        if (memory.outstanding_count != 16)
-            fail($sformatf("%0d reads outstanding, expected 16 (an ownership fetch takes the last context)",
-                           memory.outstanding_count));
-        cfg_expect(REG_STATUS, 32'h0000_1001);
+        if (memory.outstanding_count != walks)
+            fail($sformatf("%0d reads outstanding, expected %0d (an ownership fetch takes the last context)",
+                           memory.outstanding_count, walks));
+        cfg_expect(REG_STATUS, (walks << 8) | 1);
         note("every context busy; releasing the read data");
         memory.hold = 1'b0;
         wait_idle(30000);
@@ -1479,15 +1550,29 @@ module stage2_checker_tb;
     // ------------------------------------------------------------------
     // inval: each kind against walks, fetches and fills in flight
 
+    // Wait until a lane has taken all but its last entries
+    task automatic wait_queue(int lane, int left);
+        longint start;
+        start = cycle;
+        while (request_queue[lane].size() > left) begin
+            @(negedge clk);
+            if (cycle - start > 5000)
+                fail("bench: lane queue not taken");
+        end
+    endtask
+
+    // Traffic on pages that no directed check looks at
     task automatic background(int count);
         for (int i = 0; i < count; i++)
             for (int lane = 0; lane < 4; lane++)
-                queue_lookup(lane, tables::request_for(tables::with_access(lane < 2 ? inval_hot_a[$urandom_range(15)]
-                                                                     : inval_hot_b[$urandom_range(15)])));
+                queue_lookup(lane, tables::request_for(tables::with_access(lane < 2 ? inval_hot_a[12 + $urandom_range(3)]
+                                                                                     : inval_hot_b[12 + $urandom_range(3)])));
     endtask
 
     task automatic test_inval();
         target_t cold [4];
+        target_t probe_a [8];
+        target_t probe_b [8];
         target_t granule_target;
         target_t granule_other;
         bit [35:0] spare [8];
@@ -1500,6 +1585,10 @@ module stage2_checker_tb;
         for (int k = 0; k < 16; k++) begin
             inval_hot_a[k] = tables::make_target(KIND_OK, 0, k % 4, k % 4);
             inval_hot_b[k] = tables::make_target(KIND_OK, 1, k % 4, (k + 1) % 4);
+        end
+        for (int k = 0; k < 8; k++) begin
+            probe_a[k] = tables::make_placed(0, k % 4, 20 + k, k % 4, 100 + k, 0, 28'h0456000, 24'h5C0000);
+            probe_b[k] = tables::make_placed(1, k % 4, 40 + k, (k + 2) % 4, 120 + k, 1, 28'h0457000, 24'h5C0000);
         end
         for (int i = 0; i < 8; i++) begin
             spare[i] = tables::fresh_host(i % 4);
@@ -1523,6 +1612,10 @@ module stage2_checker_tb;
                 queue_lookup(k % 2, tables::request_for(inval_hot_a[k]));
                 queue_lookup(2 + k % 2, tables::request_for(inval_hot_b[k]));
             end
+            for (int k = 0; k < 8; k++) begin
+                queue_lookup(k % 2, tables::request_for(probe_a[k]));
+                queue_lookup(2 + k % 2, tables::request_for(probe_b[k]));
+            end
             wait_idle();
         end
 
@@ -1541,6 +1634,8 @@ module stage2_checker_tb;
         memory.hold = 1'b0;
         inval_wait();
         note("by VMID done");
+        expect_reads(2, probe_b[0], 0, 0, "other VMID after an invalidation by VMID");
+        expect_reads(0, probe_a[0], 4, 0, "same VMID after an invalidation by VMID");
         for (int lane = 0; lane < 4; lane++)
             queue_lookup(lane, tables::request_for(inval_hot_a[2]));
         background(20);
@@ -1549,31 +1644,40 @@ module stage2_checker_tb;
         note("by guest range: a new level-3 table for a whole 2 MB region");
         change_begin();
         table_page = model::new_table();
-        for (int k = 0; k < 16; k++) begin
-            page = (k < 4) ? spare[4 + k] : inval_hot_b[k].page;
-            model::write_word(model::descriptor_at(table_page, inval_hot_b[k].ipa_page, 3), model::leaf_descriptor(page, 1'b1, 1'b1, 1'b1));
+        for (int k = 0; k < 8; k++) begin
+            page = (k < 4) ? spare[4 + k] : probe_b[k].page;
+            model::write_word(model::descriptor_at(table_page, probe_b[k].ipa_page, 3),
+                              model::leaf_descriptor(page, 1'b1, 1'b1, 1'b1));
         end
-        model::set_descriptor(tables::vm_root[1], inval_hot_b[0].ipa_page, 2, model::table_descriptor(table_page));
+        model::set_descriptor(tables::vm_root[1], probe_b[0].ipa_page, 2, model::table_descriptor(table_page));
         change_end();
+        for (int k = 0; k < 8; k++)
+            queue_lookup(2 + k % 2, tables::request_for(probe_b[k]));
         background(30);
-        inval_start(2'd1, tables::vm_id[1], 6'd9, {inval_hot_b[0].ipa_page[35:9], 9'd37});
+        wait_queue(2, 29);
+        wait_queue(3, 29);
+        inval_start(2'd1, tables::vm_id[1], 6'd9, {probe_b[0].ipa_page[35:9], 9'd37});
         inval_wait();
         note("by guest range done");
-        for (int k = 0; k < 16; k++)
-            queue_lookup(2 + k % 2, tables::request_for(inval_hot_b[k]));
+        expect_reads(0, probe_a[0], 0, 0, "other VMID after an invalidation by guest range");
+        expect_reads(3, probe_b[6], 4, 0, "page in the range after an invalidation by guest range");
+        for (int k = 0; k < 8; k++)
+            queue_lookup(2 + k % 2, tables::request_for(probe_b[k]));
         background(20);
         wait_idle();
 
         note("by guest range: eight pages named by an unaligned page number");
-        ipa = inval_hot_a[5].ipa_page;
+        ipa = probe_a[5].ipa_page;
         change_begin();
         model::map_page(tables::vm_root[0], ipa, spare[1], 1'b1, 1'b1);
         change_end();
+        queue_lookup(1, tables::request_for(probe_a[5]));
         background(20);
+        wait_queue(1, 19);
         inval_start(2'd1, tables::vm_id[0], 6'd3, {ipa[35:3], ipa[2:0] + 3'd3});
         inval_wait();
-        for (int lane = 0; lane < 2; lane++)
-            queue_lookup(lane, tables::request_for(inval_hot_a[5]));
+        expect_reads(1, probe_a[5], 4, -1, "remapped page after an invalidation by guest range");
+        expect_reads(0, probe_a[0], 0, 0, "page outside the range after an invalidation by guest range");
         background(20);
         wait_idle();
 
@@ -1591,6 +1695,8 @@ module stage2_checker_tb;
         memory.hold = 1'b0;
         inval_wait();
         note("by host granule done");
+        expect_reads(1, probe_a[0], 0, 0, "line outside the range after an invalidation by host granule");
+        expect_reads(2, granule_target, 0, 1, "line in the range after an invalidation by host granule");
         queue_lookup(0, tables::request_for(granule_target));
         queue_lookup(1, tables::request_for(granule_target));
         queue_lookup(2, tables::request_for(granule_other));
@@ -1613,6 +1719,7 @@ module stage2_checker_tb;
         tick(50);
         memory.hold = 1'b0;
         inval_wait();
+        expect_reads(0, probe_a[0], 4, 1, "any page after an invalidation of everything");
         for (int lane = 0; lane < 4; lane++) begin
             queue_lookup(lane, tables::request_for(inval_hot_b[6]));
             queue_lookup(lane, tables::request_for(inval_hot_a[11]));
@@ -1627,10 +1734,22 @@ module stage2_checker_tb;
             model::set_record(tables::current_page(inval_hot_a[k]), tables::vm_id[0], k == 0 ? 2'd0 : 2'd1);
             model::set_record(tables::current_page(inval_hot_b[k]), tables::vm_id[1], 2'd1);
         end
+        for (int k = 0; k < 8; k++) begin
+            model::set_record(tables::current_page(probe_a[k]), tables::vm_id[0], 2'd1);
+            model::set_record(tables::current_page(probe_b[k]), tables::vm_id[1], 2'd2);
+        end
         change_end();
         set_owner_base(TABLE_BASE_2);
         invalidate(2'd3, 16'($urandom), 6'($urandom), 36'({$urandom, $urandom}));
-        background(40);
+        for (int k = 0; k < 16; k++) begin
+            queue_lookup(k % 2, tables::request_for(inval_hot_a[k]));
+            queue_lookup(2 + k % 2, tables::request_for(inval_hot_b[k]));
+        end
+        for (int k = 0; k < 8; k++) begin
+            queue_lookup(k % 2, tables::request_for(probe_a[k]));
+            queue_lookup(2 + k % 2, tables::request_for(probe_b[k]));
+        end
+        background(20);
         wait_idle();
         settle_faults();
     endtask
@@ -1687,8 +1806,8 @@ module stage2_checker_tb;
         kept = faults_seen;
         order_check = 1'b0;
         note($sformatf("%0d records kept, %0d dropped", kept, drops));
-        if (kept != 72)
-            fail($sformatf("%0d records kept with fault_ready low, expected 72 (64 queued and 8 in the merge buffer)", kept));
+        if (kept != 74)
+            fail($sformatf("%0d records kept with fault_ready low, expected 74 (64 queued, 2 read ahead, 8 in the merge buffer)", kept));
 
         note("write-1-to-clear");
         cfg_write(REG_FAULT_STATUS, 32'hFFFF_FFFE);
@@ -1994,7 +2113,7 @@ module stage2_checker_tb;
         cfg_op_t op;
         cfg_result_t result;
         bit [31:0] data;
-        bit [11:0] unlisted [7];
+        bit [11:0] unlisted [8];
 
         watchdog_cycles = 30000;
         tables::make_vms();
@@ -2003,7 +2122,7 @@ module stage2_checker_tb;
                 hot[lane][k] = tables::make_target(k == 7 ? KIND_PERM_WRITE : KIND_OK, lane, lane, k % 4);
             cold[lane] = tables::make_target(KIND_OK, lane, lane, lane);
         end
-        unlisted = '{12'h020, 12'h024, 12'h03C, 12'h100, 12'h404, 12'h80C, 12'hFFC};
+        unlisted = '{12'h020, 12'h022, 12'h024, 12'h03C, 12'h100, 12'h404, 12'h80C, 12'hFFC};
 
         power_up(1'b0);
         note("reset values");
@@ -2014,7 +2133,7 @@ module stage2_checker_tb;
         cfg_expect(REG_FAULT_STATUS, 32'h0);
         cfg_expect(REG_FAULT_DROPS, 32'h0);
         cfg_expect(REG_STATUS, 32'h1);
-        cfg_expect(REG_WALKS, 32'd16);
+        cfg_expect(REG_WALKS, 32'd8);
 
         note("read and write, fields and strobes");
         cfg_write(REG_CONTROL, 32'hFFFF_FFFF);
@@ -2044,27 +2163,26 @@ module stage2_checker_tb;
         cfg_expect(REG_OWNER_BASE_HI, 32'h0000_CC34);
         cfg_write(REG_OWNER_BASE_HI, 32'hAABB_CCDD, 4'b1101);
         cfg_expect(REG_OWNER_BASE_HI, 32'h0000_CCDD);
+        cfg_write(REG_OWNER_BASE_HI, 32'h0000_0000);
         cfg_write(REG_FAULT_STATUS, 32'hFFFF_FFFF);
         cfg_expect(REG_FAULT_STATUS, 32'h0);
 
         note("read-only registers ignore writes");
-        op = '0;
-        op.do_write = 1'b1;
-        op.write_strobe = 4'hF;
-        op.write_data = 32'hFFFF_FFFF;
-        op.write_address = REG_ID;
-        cfg_transfer(op, result);
-        op.write_address = REG_FAULT_DROPS;
-        cfg_transfer(op, result);
-        op.write_address = REG_STATUS;
-        cfg_transfer(op, result);
-        op.write_address = REG_WALKS;
-        op.write_data = 32'h0;
-        cfg_transfer(op, result);
+        cfg_write(REG_ID, 32'hFFFF_FFFF);
+        cfg_write(REG_FAULT_DROPS, 32'hFFFF_FFFF);
+        cfg_write(REG_STATUS, 32'hFFFF_FFFF);
+        cfg_write(REG_WALKS, 32'h0);
         cfg_expect(REG_ID, 32'h5332_4331);
         cfg_expect(REG_FAULT_DROPS, 32'h0);
         cfg_expect(REG_STATUS, 32'h1);
-        cfg_expect(REG_WALKS, 32'd16);
+        cfg_expect(REG_WALKS, 32'd8);
+
+        note("address bits 1:0 are ignored");
+        cfg_expect(REG_ID | 12'h3, 32'h5332_4331);
+        cfg_expect(REG_WALKS | 12'h2, 32'd8);
+        cfg_write(REG_OWNER_BASE_HI | 12'h1, 32'h0000_CCDD);
+        cfg_expect(REG_OWNER_BASE_HI | 12'h3, 32'h0000_CCDD);
+        cfg_expect(REG_OWNER_BASE_HI, 32'h0000_CCDD);
 
         note("unlisted addresses answer SLVERR");
         foreach (unlisted[i]) begin
@@ -2143,7 +2261,7 @@ module stage2_checker_tb;
         note("STATUS during an invalidation");
         inval_start(2'd0, tables::vm_id[7], 6'd0, 36'h0);
         tick(100);
-        cfg_expect(REG_STATUS, 32'h2, 32'hFFFF_FFFE);
+        cfg_expect(REG_STATUS, 32'h2);
         inval_wait();
         cfg_expect(REG_STATUS, 32'h1);
         for (int lane = 0; lane < 4; lane++)
