@@ -1,0 +1,35 @@
+# Stage setup
+
+set flow_dir build/flow
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set macro_masters {fakeram7_64x256 fakeram7_256x32 fakeram_256x128 fakeregfile_64x64}
+file mkdir $flow_dir/reports
+
+# Read the slow corner and the SRAM views
+source $platform_dir/liberty_suppressions.tcl
+foreach vt {LVT RVT SLVT} {
+    foreach file [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*]] {
+        read_liberty $file
+    }
+}
+foreach macro $macro_masters {
+    read_liberty $platform_dir/lib/NLDM/$macro.lib
+}
+
+# Open the previous stage with constraints and wire estimates
+proc open_stage {name} {
+    global flow_dir platform_dir
+    read_db $flow_dir/$name.odb
+    read_sdc constraints/func.sdc
+    source $platform_dir/setRC.tcl
+    # Keep repair off the cells that synthesis may not use either
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
+}
+
+# Put new cells on the supply nets before saving
+proc save_stage {name} {
+    global flow_dir
+    global_connect
+    write_db $flow_dir/$name.odb
+    puts "Saved $flow_dir/$name.odb"
+}

@@ -1,0 +1,14 @@
+# Tap cells
+
+source flow/load.tcl
+open_stage pdn
+
+# Cut the rows 1 um clear of the macros, and tap every row at both ends and
+# every 25 um, inside the kit's 30 um reach
+tapcell -distance 25 \
+    -tapcell_master TAPCELL_ASAP7_75t_L \
+    -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x 1.08 -halo_width_y 1.08
+global_connect
+
+save_stage tapcell
