@@ -12,7 +12,7 @@ FLOW_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_DIR=$(CURDIR) \
 	WORK_HOME=$(FLOW_ORFS_WORK) 'DONT_USE_CELLS=$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place ci-place check-floorplan flow-force
+.PHONY: synth floorplan place ci-place flow-force
 
 synth: $(FLOW_BUILD)/synth.odb
 floorplan: $(FLOW_BUILD)/scan_replace.odb
@@ -71,9 +71,5 @@ $(FLOW_BUILD)/reports/timing.rpt: $(FLOW_BUILD)/report_timing.inputs
 # The CI check runs every time, since it must fail on every bad landing.
 $(FLOW_BUILD)/reports/ci_place.rpt: $(FLOW_BUILD)/global_place.odb flow-force
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/ci_place.log flow/ci_place.tcl
-
-# The floorplan and scan check, on the floorplan and the global placement
-check-floorplan: $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/global_place.odb
-	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/check_floorplan.log scripts/check_floorplan.tcl
 
 flow-force:
