@@ -41,8 +41,8 @@ package reference_model;
         // Ownership table base that the walker uses
         static bit [47:0] owner_base = 48'h0;
 
-        // Page allocator for stage-2 tables
-        static bit [35:0] next_table_page = 36'h0_0010_0000;
+        // Count of stage-2 table pages handed out
+        static int unsigned tables_made = 0;
 
         // Put random bits into fields that the block must ignore
         static bit noise = 1'b1;
@@ -215,10 +215,16 @@ package reference_model;
 
         // Table building
 
+        // Spread table pages over every address bit, so that no bit of a table
+        // pointer stays constant. The multiplier is odd, so no page repeats.
+        // Pages at 0x4_0000_0000 to 0x5_FFFF_FFFF are skipped, because the
+        // ownership tables lie there.
         static function bit [35:0] new_table();
             bit [35:0] table_page;
-            table_page = next_table_page;
-            next_table_page = next_table_page + 36'd1;
+            do begin
+                tables_made++;
+                table_page = 36'(64'(tables_made) * 64'h9_E377_9B97);
+            end while (table_page[35:33] == 3'b010);
             return table_page;
         endfunction
 

@@ -1332,6 +1332,8 @@ module stage2_checker_tb;
         target_t neighbour;
         target_t same_line;
         target_t far;
+        target_t far_neighbour;
+        target_t near;
         target_t hole;
         target_t block;
 
@@ -1347,6 +1349,8 @@ module stage2_checker_tb;
         neighbour = tables::make_placed(4, 1, 9, 2, 201, 1, 28'h0123400, 24'h5B0000);
         same_line = tables::make_placed(4, 2, 13, 1, 200, 1, 28'h0123400, 24'h5B0000);
         far = tables::make_placed(4, 3, 17, 3, 202, 2, 28'h0123600, 24'h5B0000);
+        far_neighbour = tables::make_placed(4, 0, 21, 0, 203, 3, 28'h0123600, 24'h5B0000);
+        near = tables::make_placed(4, 3, 25, 2, 204, 0, 28'h0123400, 24'h5B0000);
         hole = first;
         hole.ipa_page = model::ipa_in_bank(tables::vm_id[4], 2'd0, 6'd30, 28'h0123400);
         hole.access = 2'd0;
@@ -1362,7 +1366,9 @@ module stage2_checker_tb;
         expect_reads(1, first, 0, 0, "hit in both caches");
         expect_reads(2, neighbour, 1, 1, "walk from the cached level-2 descriptor");
         expect_reads(3, same_line, 1, 0, "walk to a record of a cached line");
-        expect_reads(0, far, 4, 1, "walk in another 2 MB region");
+        expect_reads(0, far, 4, 1, "walk in another 2 MB region of the same walk cache set");
+        expect_reads(1, far_neighbour, 1, 1, "walk from the second way of a walk cache set");
+        expect_reads(2, near, 1, 1, "walk from the first way of a walk cache set");
         expect_reads(1, hole, 1, 0, "translation fault at level 3 from the walk cache");
         expect_reads(2, block, 3, 1, "2 MB block");
         expect_reads(3, first, 0, 0, "hit after other walks");
@@ -1434,6 +1440,11 @@ module stage2_checker_tb;
         note($sformatf("%0d walks hold contexts; releasing the read data", walks - 1));
         memory.hold = 1'b0;
         wait_idle(30000);
+        note("the same pages again, from the TLB");
+        for (int lane = 0; lane < 4; lane++)
+            foreach (storm[lane][n])
+                queue_lookup(lane, tables::request_for(storm[lane][n]));
+        wait_idle();
 
         note("walks fill every context while hits to ownership bank 0 miss there");
         for (int pass = 0; pass < 2; pass++) begin
@@ -1459,6 +1470,10 @@ module stage2_checker_tb;
         note("every context busy; releasing the read data");
         memory.hold = 1'b0;
         wait_idle(30000);
+        for (int lane = 1; lane < 4; lane++)
+            foreach (second[lane][n])
+                queue_lookup(lane, tables::request_for(second[lane][n]));
+        wait_idle();
         settle_faults();
     endtask
 
@@ -1760,6 +1775,7 @@ module stage2_checker_tb;
     task automatic test_faults();
         target_t owned [4][32];
         target_t walked [4][8];
+        target_t crossed [$];
         bit [31:0] drops;
         int kept;
 
@@ -1772,6 +1788,12 @@ module stage2_checker_tb;
             for (int k = 0; k < 8; k++)
                 walked[lane][k] = tables::make_target(KIND_TF_L3, lane, lane, 0);
         end
+        for (int tlb = 0; tlb < 4; tlb++)
+            for (int own = 0; own < 4; own++)
+                for (int kind = 0; kind < 3; kind++)
+                    crossed.push_back(tables::make_target(kind == 0 ? KIND_OWN_FREE : kind == 1 ? KIND_PERM_WRITE
+                                                                                    : KIND_OWN_OTHER,
+                                                          4 + own, tlb, own));
 
         power_up();
         set_memory(100, 2, 8);
@@ -1825,6 +1847,13 @@ module stage2_checker_tb;
             for (int lane = 0; lane < 4; lane++)
                 queue_lookup(lane, tables::request_for(tables::with_access(owned[lane][i % 32])));
         settle_faults(1'b1);
+
+        note("faults from every TLB bank and the walker into every ownership bank");
+        set_gaps(30);
+        for (int pass = 0; pass < 2; pass++)
+            foreach (crossed[i])
+                queue_lookup(i % 4, tables::request_for(crossed[i]));
+        settle_faults(1'b0);
 
         note("random backpressure on the fault stream");
         fault_ready_percent = 40;

@@ -66,9 +66,11 @@ package stage2_tables;
             return model::make_request(target.ipa_page, vm_id[target.vm], vm_root[target.vm], target.access);
         endfunction
 
+        // Host page with a line tag of its own, spread over every tag bit
         static function bit [35:0] fresh_host(int bank);
             bit [35:0] page;
-            page = model::host_page(2'(bank), 8'(host_count), 2'(host_count >> 8), 24'h9A0000 + 24'(host_count >> 10));
+            page = model::host_page(2'(bank), 8'(host_count), 2'(host_count >> 8),
+                                    24'(32'(host_count) * 32'h0093_C467) ^ 24'hA6_5A3C);
             host_count++;
             return page;
         endfunction
