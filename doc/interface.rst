@@ -343,13 +343,16 @@ Invalidation command
    * - all
      - every entry of the TLB, the walk cache and the ownership cache
 
-The block handles one command at a time. While ``inval_valid`` is high, it
-stops accepting lookups (``lane_req_ready`` low on every lane), waits until
-every lookup accepted earlier has responded and every walk and fill has
-finished, removes the entries, and then raises ``inval_ready`` for one cycle to
-complete the handshake. Hold ``inval_data`` stable until then. Every lookup
-accepted after that cycle misses on the removed entries and reads the tables
-again. A command takes about 600 cycles plus the time to drain.
+The block handles one command at a time. When ``inval_valid`` rises, the
+block stops accepting lookups: ``lane_req_ready`` is low on every lane from the
+third cycle after the one in which ``inval_valid`` rose, and lookups accepted
+before that count as earlier than the command. The block then waits until
+every earlier lookup has responded and every walk and fill has finished,
+removes the entries, and raises ``inval_ready`` for one cycle to complete the
+handshake. ``lane_req_ready`` may rise again from the cycle after the
+handshake. Hold ``inval_data`` stable until then. Every lookup accepted after
+the handshake misses on the removed entries and reads the tables again. A
+command takes about 600 cycles plus the time to drain.
 
 Fault records
 -------------
