@@ -526,7 +526,9 @@ asserted alone.
 After ``rst_n`` is released, the block marks every entry of the TLB, the walk
 cache and the ownership cache invalid before it accepts a lookup or a command,
 because the memories keep their contents through a reset. ``STATUS`` bit 0
-rises when that sweep has finished.
+rises when that sweep has finished. A command that is waiting on
+``inval_valid`` when the sweep finishes runs at once, and the lanes stay
+closed until it completes.
 
 Requests that meet
 ------------------

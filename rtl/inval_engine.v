@@ -55,7 +55,7 @@ module inval_engine (
     end
 
     always @(posedge clk) begin
-        if (inval_valid & (state_q == STATE_IDLE))
+        if (inval_valid & ((state_q == STATE_IDLE) | startup_q))
             command_q <= inval_data[59:0];
     end
 
@@ -107,11 +107,18 @@ module inval_engine (
                 end
                 default: begin
                     if (sweep_done) begin
-                        state_q <= STATE_IDLE;
                         startup_q <= 1'b0;
-                        lanes_open_q <= 1'b1;
                         ready_q <= ~startup_q;
-                        busy_q <= 1'b0;
+                        // run a command that waited through the start-up
+                        // sweep before any lookup is accepted
+                        if (startup_q & command_valid_q) begin
+                            state_q <= STATE_DRAIN;
+                            busy_q <= 1'b1;
+                        end else begin
+                            state_q <= STATE_IDLE;
+                            lanes_open_q <= 1'b1;
+                            busy_q <= 1'b0;
+                        end
                     end
                 end
             endcase
