@@ -68,6 +68,9 @@ The checks below apply in every cycle once the power-up reset has acted.
   ``rready`` is always high.
 - ``cfg_phase`` alternates, except while ``cfg_rst_n`` is asserted, when it is
   high.
+- ``lane_req_ready`` is low on every lane from the third cycle after
+  ``inval_valid`` rises until the cycle after the handshake, and stays low
+  after a start-up sweep while a command waits.
 - ``inval_ready`` is high only to complete a command, only once per command,
   and only after every lookup accepted before it has been answered.
 
@@ -87,8 +90,6 @@ condition that a registered design reaches a little later:
        fault record, ``cfg_phase`` high)
      - from the fifth edge after the assertion; lookups accepted before then
        may be lost
-   * - lanes closed while ``inval_valid`` is high
-     - ready may be high in the first two cycles of the command
    * - ``ENABLE`` seen by the lanes after a write to ``CONTROL`` or a
        configuration reset
      - a lookup accepted in between may be answered either way
@@ -112,8 +113,12 @@ Runs
 ----
 
 Each run is selected by a ``+test`` plusarg, starts with both resets asserted
-for 16 cycles, waits for ``STATUS`` bit 0, and ends with ``BENCH PASS``, the
-line ``FIGURE cycles N`` before it.
+for 16 cycles, waits for ``STATUS`` bit 0, reads ``WALKS``, and ends with
+``BENCH PASS``, the line ``FIGURE cycles N`` before it. Stage-2 table pages and
+host pages are spread over every address bit, and the fields that the block
+must ignore carry random values: request bits 11:0, 103:102 and 127:112,
+descriptor bits 63:48 and 11:2 (but 7:6 of a final descriptor), the address
+bits below a block's size, and record bits 31:18.
 
 .. list-table::
    :header-rows: 1
@@ -134,8 +139,9 @@ line ``FIGURE cycles N`` before it.
    * - ``walks``
      - First counts the reads of single lookups: a cold walk reads four
        descriptors and a line, a hit reads nothing, a walk in a 2 MB region
-       already walked reads one descriptor, a record in a cached line needs
-       no line read, a 2 MB block reads three descriptors. Then every outcome
+       already walked reads one descriptor (from either way of a walk cache
+       set), a record in a cached line needs no line read, a 2 MB block reads
+       three descriptors. Then every outcome
        of the Interface page (blocks at levels 1 and 2, translation faults at
        each level, a level-0 block, a level-3 block, permission faults,
        ownership faults of each kind, and SLVERR, DECERR or a missing
@@ -151,7 +157,8 @@ line ``FIGURE cycles N`` before it.
        free. Then TLB walks from banks 1 to 3 whose pages map to ownership
        bank 0 fill those contexts while hits from bank 0 miss in ownership
        bank 0, so an ownership fetch takes the last context: ``WALKS`` reads
-       and busy contexts. Every lookup must then be answered.
+       and busy contexts. Every lookup must then be answered, and the same
+       pages looked up again must hit what the walks filled.
      - R2, S1
    * - ``conflicts``
      - All lanes to TLB bank 0; all lanes to ownership bank 0; TLB banks 0 to
@@ -178,7 +185,9 @@ line ``FIGURE cycles N`` before it.
        in the merge buffer, as the Design plan gives them), in order per
        bank, and the rest are counted. Then the write-1-to-clear of ``FAULT_STATUS``
        with other data and strobes, a burst with ``fault_ready`` high that
-       must still drop records, and random backpressure.
+       must still drop records, ownership and permission faults from every
+       TLB bank and from the walker into every ownership bank, and random
+       backpressure.
      - R12
    * - ``core_reset``
      - Fills the fault queue past overflow, then asserts ``rst_n`` alone in

@@ -235,7 +235,7 @@ package reference_model;
         endfunction
 
         static function bit [63:0] table_descriptor(bit [35:0] next_page);
-            return {16'h0, next_page, 12'h003} | noise_bits(64'hFFFF_0000_0000_0F3C);
+            return {16'h0, next_page, 12'h003} | noise_bits(64'hFFFF_0000_0000_0FFC);
         endfunction
 
         static function bit [63:0] leaf_descriptor(bit [35:0] output_page, bit is_page, bit read, bit write);
@@ -273,10 +273,14 @@ package reference_model;
             set_descriptor(root, ipa_page, 3, leaf_descriptor(page, 1'b1, read, write));
         endfunction
 
-        // Map a 1 GB (level 1) or 2 MB (level 2) block
+        // Map a 1 GB (level 1) or 2 MB (level 2) block; the address bits below
+        // the block size are ignored, so they get random values too
         static function void map_block(bit [35:0] root, bit [35:0] ipa_page, int level, bit [35:0] page,
                                           bit read, bit write);
-            set_descriptor(root, ipa_page, level, leaf_descriptor(page, 1'b0, read, write));
+            bit [63:0] descriptor;
+            descriptor = leaf_descriptor(page, 1'b0, read, write);
+            descriptor = descriptor | noise_bits(level == 1 ? 64'h0000_0000_3FFF_F000 : 64'h0000_0000_001F_F000);
+            set_descriptor(root, ipa_page, level, descriptor);
         endfunction
 
         static function void set_record(bit [35:0] page, bit [15:0] vmid, bit [1:0] state);

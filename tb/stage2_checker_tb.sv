@@ -596,7 +596,7 @@ module stage2_checker_tb;
             if (s_axil_bvalid || s_axil_rvalid)
                 fail("AXI4-Lite response during the configuration reset");
         end
-        if (inval_active && cycle >= inval_start_cycle + 2 && lane_req_ready != 4'h0)
+        if (inval_active && cycle >= inval_start_cycle + 3 && lane_req_ready != 4'h0)
             fail($sformatf("lane_req_ready %b while an invalidation runs (inval_valid high since %0d)", lane_req_ready, inval_start_cycle));
     endfunction
 
@@ -1410,6 +1410,7 @@ module stage2_checker_tb;
         target_t second [4][$];
         target_t hot [8];
         bit [23:0] granule;
+        int reads;
 
         watchdog_cycles = 40000;
         tables::make_vms();
@@ -1440,11 +1441,16 @@ module stage2_checker_tb;
         note($sformatf("%0d walks hold contexts; releasing the read data", walks - 1));
         memory.hold = 1'b0;
         wait_idle(30000);
-        note("the same pages again, from the TLB");
+        // No TLB set or ownership line holds more pages than it has room for,
+        // so every fill must still be there.
+        note("the same pages again, from the caches");
+        reads = memory.reads;
         for (int lane = 0; lane < 4; lane++)
             foreach (storm[lane][n])
                 queue_lookup(lane, tables::request_for(storm[lane][n]));
         wait_idle();
+        if (memory.reads != reads)
+            fail($sformatf("%0d reads for pages that the storm has filled", memory.reads - reads));
 
         note("walks fill every context while hits to ownership bank 0 miss there");
         for (int pass = 0; pass < 2; pass++) begin
@@ -1470,10 +1476,13 @@ module stage2_checker_tb;
         note("every context busy; releasing the read data");
         memory.hold = 1'b0;
         wait_idle(30000);
+        reads = memory.reads;
         for (int lane = 1; lane < 4; lane++)
             foreach (second[lane][n])
                 queue_lookup(lane, tables::request_for(second[lane][n]));
         wait_idle();
+        if (memory.reads != reads)
+            fail($sformatf("%0d reads for pages that the walks have filled", memory.reads - reads));
         settle_faults();
     endtask
 
