@@ -39,9 +39,9 @@ foreach {title from to} $crossings {
         -fields {fanout cap slew} -digits 1
 }
 
-# Overall worst path in full
-puts "\nWorst path"
-report_checks -path_delay max -fields {fanout cap slew} -digits 1
+# Worst path of the core clock in full
+puts "\nWorst path of clk"
+report_checks -path_delay max -path_group clk -fields {fanout cap slew} -digits 1
 
 # Cells by threshold voltage
 set counts {L 0 R 0 SL 0}
