@@ -39,3 +39,8 @@ check-floorplan:
 # CI checks: function, flow through global placement, early sign-off, floorplan
 check:
 	bash scripts/check_all.sh
+
+# Draw the placed design for the README
+runs/placed.png: build/flow/repair_timing.odb scripts/layout_boxes.tcl scripts/layout_picture.py
+	PICTURE_ODB=$< PICTURE_BOXES=build/flow/reports/placed_boxes.txt openroad -no_init -exit scripts/layout_boxes.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py build/flow/reports/placed_boxes.txt $@ placed
