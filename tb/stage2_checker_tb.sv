@@ -2021,6 +2021,10 @@ module stage2_checker_tb;
         inval_start(2'd3, 16'($urandom), 6'($urandom), 36'({$urandom, $urandom}));
         tick(10);
         release_core_reset();
+        tick(2 * MIN_SWEEP);
+        if (!inval_request)
+            fail("a command presented during the core reset completed before the start-up sweep and its own");
+        cfg_expect(REG_STATUS, 32'h2);
         inval_wait();
         if (inval_done_cycle - core_release_cycle < 2 * MIN_SWEEP)
             fail("a command presented during the core reset completed before the start-up sweep and its own");
