@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/stage2_checker.toml
 
-.PHONY: all lint bench model signoff ci check check-floorplan clean
+.PHONY: all lint bench model signoff ci check check-floorplan four-state clean
 
 all: place
 
@@ -44,3 +44,7 @@ check:
 runs/placed.png: build/flow/repair_timing.odb scripts/layout_boxes.tcl scripts/layout_picture.py
 	PICTURE_ODB=$< PICTURE_BOXES=build/flow/reports/placed_boxes.txt openroad -no_init -exit scripts/layout_boxes.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py build/flow/reports/placed_boxes.txt $@ placed
+
+# Four-state power-up simulation: no control output unknown after reset
+four-state:
+	bash scripts/four_state_sim.sh
