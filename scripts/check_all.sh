@@ -36,6 +36,9 @@ mkdir -p build/ci
 # Run the function checks
 step function signoff_verdict build/ci/function --only lock,design,bench,mutants
 
+# Power up in four-state simulation
+step four-state bash scripts/four_state_sim.sh
+
 # Run the flow through global placement
 step flow make ci-place
 
