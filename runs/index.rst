@@ -1,0 +1,73 @@
+Runs
+====
+
+Each row is a run of the flow that decided something. Slack is at SS for
+setup and at FF for hold, in ps; area is standard-cell area in um2 (after placement it includes taps and
+repair buffers). A dash
+means the figure does not exist at that stage, and "not run" that it was not
+measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 14 8 8 8 8 8 10 12
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - first synthesis
+     - d090bbb
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 12,913
+     - :doc:`2026-12-21-first-synthesis`
+   * - early constraints
+     - d090bbb
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 12,913
+     - :doc:`2026-12-21-early-constraints`
+   * - CI check after global placement
+     - d090bbb
+     - global placement
+     - not run
+     - not run
+     - 
+     - 
+     - 
+     - not run
+     - :doc:`2026-12-21-ci-place-check`
+   * - scan enable tree
+     - d090bbb
+     - global placement
+     - not run
+     - not run
+     - 
+     - 
+     - 
+     - not run
+     - :doc:`2026-12-21-scan-enable-tree`
+   * - first placement
+     - 164d5ad
+     - placement
+     - +6.5
+     - 0
+     - not run
+     - 
+     - 
+     - 15,112
+     - :doc:`2026-12-21-first-placement`
