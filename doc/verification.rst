@@ -224,7 +224,7 @@ bits below a block's size, and record bits 31:18.
 Running
 -------
 
-Once the sign-off configuration lists the bench, you run all nine runs with::
+Once the sign-off configuration lists the bench, you run every run with::
 
     signoff run signoff/stage2_checker.toml --only design,bench --out build/signoff_bench
 
@@ -235,12 +235,30 @@ To build and run the bench yourself, use Verilator from the repository root::
         tests/cases/stage2_tables.sv tb/axi_memory.sv tb/stage2_checker_tb.sv
     build/bench/obj/Vstage2_checker_tb +test=workload +period_ns=0.889
 
-The plusargs are ``+test=workload``, ``+test=walks``, ``+test=miss_storm``,
-``+test=conflicts``, ``+test=inval``, ``+test=faults``, ``+test=core_reset``,
-``+test=cfg_reset`` and ``+test=config``. Two more help when you look into a
-failure: ``+trace`` prints every lookup, response and AXI read, and
-``+quiet_fields`` leaves the ignored fields of requests, descriptors and
-records at zero. Each run takes well under a second on RTL.
+The sign-off runs are the nine tests and three of them again with other
+random stimuli:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - plusargs
+     - run
+   * - ``+test=workload``
+     - the workload, whose activity gives power
+   * - ``+test=walks``, ``+test=miss_storm``, ``+test=conflicts``,
+       ``+test=inval``, ``+test=faults``, ``+test=core_reset``,
+       ``+test=cfg_reset``, ``+test=config``
+     - the other eight tests
+   * - ``+test=walks +seed=2``, ``+test=inval +seed=3``,
+       ``+test=conflicts +seed=4``
+     - the three most random tests with the random generator seeded again
+
+``+seed=N`` seeds the random generator at the start of a run. Two more
+plusargs help when you look into a failure: ``+trace`` prints every lookup,
+response and AXI read, and ``+quiet_fields`` leaves the ignored fields of
+requests, descriptors and records at zero. Each run takes well under a second
+on RTL and on the synthesized netlist.
 
 What is not checked
 -------------------

@@ -177,6 +177,7 @@ module stage2_checker_tb;
 
     string     test_name = "workload";
     int        walks = 8;
+    int        seed = 0;
     bit        trace = 1'b0;
     longint    cycle = 0;
     longint    watchdog_cycles = 60000;
@@ -2332,6 +2333,8 @@ module stage2_checker_tb;
             verdict_count[i] = 0;
 
         void'($value$plusargs("test=%s", test_name));
+        if ($value$plusargs("seed=%d", seed))
+            void'($urandom(seed));
         trace = $test$plusargs("trace");
         if ($test$plusargs("quiet_fields"))
             model::noise = 1'b0;
