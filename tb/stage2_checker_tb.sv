@@ -1119,18 +1119,22 @@ module stage2_checker_tb;
         note($sformatf("invalidation kind %0d done in %0d cycles", kind, cycle - start));
     endtask
 
-    // Drain the fault stream and compare FAULT_DROPS with the records never seen, then clear
-    task automatic settle_faults(bit expect_drops = 1'b0);
-        bit [31:0] drops;
-        bit [31:0] status;
+    task automatic wait_fault_stream_quiet();
         int quiet;
-        wait_idle();
-        fault_ready_percent = 100;
         quiet = 0;
         while (quiet < 40) begin
             @(negedge clk);
             quiet = fault_valid ? 0 : quiet + 1;
         end
+    endtask
+
+    // Drain the fault stream and compare FAULT_DROPS with the records never seen, then clear
+    task automatic settle_faults(bit expect_drops = 1'b0);
+        bit [31:0] drops;
+        bit [31:0] status;
+        wait_idle();
+        fault_ready_percent = 100;
+        wait_fault_stream_quiet();
         if (fault_early.size() != 0)
             fail($sformatf("fault record seen for a lookup that never answered with it: %s",
                            describe_record(fault_early[0])));
@@ -1208,7 +1212,7 @@ module stage2_checker_tb;
     endtask
 
     // ------------------------------------------------------------------
-    // Address spaces
+    // Test helpers
 
     function automatic void shuffle_targets(ref target_t list [$]);
         target_t swap;
@@ -1233,15 +1237,6 @@ module stage2_checker_tb;
             return 0;
         return int'((64'(window_responses) * 1000) / (window_last - window_first + 1));
     endfunction
-
-    task automatic wait_fault_stream_quiet();
-        int quiet;
-        quiet = 0;
-        while (quiet < 40) begin
-            @(negedge clk);
-            quiet = fault_valid ? 0 : quiet + 1;
-        end
-    endtask
 
     // ------------------------------------------------------------------
     // workload: warm caches, a conflict-free window of hits, then mixed traffic
