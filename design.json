@@ -49,6 +49,7 @@
     "top": "stage2_checker_tb",
     "files": [
       "tb/reference_model.sv",
+      "tests/cases/stage2_tables.sv",
       "tb/axi_memory.sv",
       "tb/stage2_checker_tb.sv"
     ],
