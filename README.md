@@ -21,8 +21,8 @@ clock tree, routing and the full sign-off run are still open.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained lookups per 1,000 cycles | at least 4,000 | RESULT | RUN |
-| hit latency | at most 8 cycles | RESULT | RUN |
+| sustained lookups per 1,000 cycles | at least 4,000 | 4,000 | bench run `workload` (ca1e2b5) |
+| hit latency | at most 8 cycles | 8 | bench run `workload` (ca1e2b5) |
 | cells (planned size) | 48,000 estimate, 96,000 ceiling | 88,384 at 16 walk contexts, 84,359 at 8 | first synthesis (d090bbb); first placement (164d5ad) |
 | outline | 1.6:1, 56% utilization | 201.15 x 321.84 um die, 55.99% at floorplan | first placement (164d5ad) |
 | placed setup slack at SS | better than -45 ps | WNS +6.5 ps, TNS 0 | first placement (164d5ad) |
