@@ -1,0 +1,75 @@
+# Scan, clock tree, routing and GDS targets
+
+BACKEND_BUILD := build/flow
+BACKEND_OPENROAD := openroad -threads 4 -no_init -exit
+
+# Detailed routing may take 8 threads when nothing else runs beside it
+ROUTE_THREADS ?= 4
+
+.PHONY: scan cts route final clock-report cell-shares backend-force
+
+scan: $(BACKEND_BUILD)/scan_stitch.odb
+cts: $(BACKEND_BUILD)/cts.odb
+route: $(BACKEND_BUILD)/detail_route.odb
+final: $(BACKEND_BUILD)/final.gds
+
+# Each stage reruns only when the content of one of its inputs changed. The
+# .inputs file holds their hashes and keeps its date while they are the same.
+define backend_inputs
+	@mkdir -p $(BACKEND_BUILD)/logs
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+# OpenROAD stages, each from the one before
+BACKEND_STAGES := scan_stitch cts global_route detail_route fill final
+BACKEND_PREVIOUS_scan_stitch := repair_timing
+BACKEND_PREVIOUS_cts := scan_stitch
+BACKEND_PREVIOUS_global_route := cts
+BACKEND_PREVIOUS_detail_route := global_route
+BACKEND_PREVIOUS_fill := detail_route
+BACKEND_PREVIOUS_final := fill
+BACKEND_THREADS_detail_route = $(ROUTE_THREADS)
+
+define backend_stage
+$(BACKEND_BUILD)/$(1).inputs: $(BACKEND_BUILD)/$(BACKEND_PREVIOUS_$(1)).odb backend-force
+	$$(call backend_inputs,flow/$(1).tcl flow/backend_load.tcl constraints/func.sdc $(BACKEND_BUILD)/$(BACKEND_PREVIOUS_$(1)).odb)
+
+$(BACKEND_BUILD)/$(1).odb: $(BACKEND_BUILD)/$(1).inputs
+	openroad -threads $(or $(BACKEND_THREADS_$(1)),4) -no_init -exit -log $(BACKEND_BUILD)/logs/$(1).log flow/$(1).tcl
+endef
+$(foreach stage,$(BACKEND_STAGES),$(eval $(call backend_stage,$(stage))))
+
+# The final stage writes the DEF beside its database
+$(BACKEND_BUILD)/final.def: $(BACKEND_BUILD)/final.odb
+
+# Stream the GDS with the platform's layer map. KLayout finds the LEF files
+# relative to the DEF, so the technology file is written beside it. The
+# fakeram and fakeregfile macros have no layout in the kit.
+BACKEND_PLATFORM := $(FLOW_HOME)/platforms/asap7
+BACKEND_LEFS := $(BACKEND_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(BACKEND_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,fakeram7_64x256 fakeram7_256x32 fakeram_256x128 fakeregfile_64x64,$(BACKEND_PLATFORM)/lef/$(macro).lef)
+BACKEND_GDS := $(foreach vt,L R SL,$(BACKEND_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BACKEND_BUILD)/klayout.lyt: $(BACKEND_PLATFORM)/KLayout/asap7.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+		--template $< --output $@ --lef-files $(BACKEND_LEFS) --reference-dir $(BACKEND_BUILD)
+
+$(BACKEND_BUILD)/final.gds: $(BACKEND_BUILD)/final.def $(BACKEND_BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=stage2_checker \
+		-rd in_def=$(BACKEND_BUILD)/final.def -rd in_files="$(BACKEND_GDS)" \
+		-rd seal_file= -rd out_file=$@ -rd tech_file=$(BACKEND_BUILD)/klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BACKEND_BUILD)/logs/gds.log
+	@if grep -q '^\[ERROR\]' $(BACKEND_BUILD)/logs/gds.log; then rm -f $@; echo "GDS merge failed"; exit 1; fi
+
+# Clock tree figures at each corner, one corner a session
+clock-report: $(BACKEND_BUILD)/cts.odb
+	$(BACKEND_OPENROAD) -log $(BACKEND_BUILD)/logs/clock_report_slow.log scripts/clock_report.tcl slow
+	$(BACKEND_OPENROAD) -log $(BACKEND_BUILD)/logs/clock_report_fast.log scripts/clock_report.tcl fast
+
+# Hold-buffer area, SLVT share and utilization
+cell-shares: $(BACKEND_BUILD)/final.odb
+	$(BACKEND_OPENROAD) -log $(BACKEND_BUILD)/logs/cell_shares.log scripts/cell_shares.tcl
+
+backend-force:

@@ -1,0 +1,61 @@
+# Back-end stage setup
+
+set flow_dir build/flow
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set macro_masters {fakeram7_64x256 fakeram7_256x32 fakeram_256x128 fakeregfile_64x64}
+file mkdir $flow_dir/reports
+
+# Read the slow and fast corners. The SRAM views are typical only, so each
+# corner gets the same one and the SDC derates it.
+define_corners slow fast
+source $platform_dir/liberty_suppressions.tcl
+set library_dates {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
+foreach {corner process} {slow SS fast FF} {
+    foreach vt {LVT RVT SLVT} {
+        dict for {group date} $library_dates {
+            set file [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_${date}.lib*]
+            read_liberty -corner $corner $file
+        }
+    }
+    foreach macro $macro_masters {
+        read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
+    }
+}
+
+# Open a stage with constraints and wire estimates. After the tree is built
+# the SDC counts port budgets from the propagated clock arrival.
+proc open_stage {name {clock_tree_built 1}} {
+    global flow_dir platform_dir
+    read_db $flow_dir/$name.odb
+    set ::clock_tree_built $clock_tree_built
+    read_sdc constraints/func.sdc
+    source $platform_dir/setRC.tcl
+
+    # Estimate clock wires on M5 rather than the platform's average
+    set_wire_rc -clock -layer M5
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
+}
+
+# Free the HB delay cells for hold repair
+proc allow_hold_cells {} {
+    unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+}
+
+# Report setup and hold at both corners, in ps
+proc report_stage_timing {title} {
+    puts $title
+    foreach corner {slow fast} {
+        puts [format "  %-4s setup WNS %8.1f TNS %10.1f   hold WNS %8.1f TNS %10.1f" $corner \
+            [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
+            [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
+    }
+}
+
+# Put new cells on the supply nets before saving
+proc save_stage {name} {
+    global flow_dir
+    global_connect
+    write_db $flow_dir/$name.odb
+    puts "Saved $flow_dir/$name.odb"
+}
