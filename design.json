@@ -65,7 +65,10 @@
       "+test=faults",
       "+test=core_reset",
       "+test=cfg_reset",
-      "+test=config"
+      "+test=config",
+      "+test=walks +seed=2",
+      "+test=inval +seed=3",
+      "+test=conflicts +seed=4"
     ],
     "timescale": "1ns/1ps"
   },

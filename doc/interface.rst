@@ -396,10 +396,13 @@ order in which the records enter the queue.
      - reserved
      - zero
 
-The queue holds 64 records. Up to five records can arise in one cycle (one
-from each ownership bank and one from the walker). They pass through a merge
-buffer of eight entries, in the order walker, then ownership banks 0 to 3, and
-the merge buffer writes one record a cycle into the queue. A record that finds
+The queue holds 66 records: 64 in its memory, one in the output register that
+drives ``fault_data`` and one read ahead. Up to five records can arise in one
+cycle (one from each ownership bank and one from the walker). They pass
+through a merge buffer of eight entries, in the order walker, then ownership
+banks 0 to 3, and the merge buffer writes one record a cycle into the queue.
+While ``fault_ready`` stays low, 74 records are therefore kept before the
+first drop. A record that finds
 the merge buffer full is dropped: the ``OVERFLOW`` flag is set and
 ``FAULT_DROPS`` counts it. A response is never delayed by the fault stream.
 
