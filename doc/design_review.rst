@@ -5,7 +5,10 @@ The plan was reviewed against the requirements before design work began, and
 again later by a second reading. Each row gives a case that broke the plan, how
 severe it is, what the design does about it, and the test or run that shows
 it. R1 to R12 come from the first review and S1 to S6 from the second. A cover
-marked *open* has not run yet.
+marked *open* has not run yet. Every bench run named here passed on the RTL of
+commit 74ab03a, the four-state simulation passed on the same RTL, and the
+placed timing comes from the first placement (commit 164d5ad), whose worst
+paths of crossings 1, 2 and 3 had 136.7, 354.0 and 150.7 ps of slack at SS.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +42,6 @@ marked *open* has not run yet.
      - The configuration reset owns the divider and forces the clock gate
        open, so ``cfg_clk`` follows ``clk`` during that reset.
      - bench runs ``cfg_reset`` and ``core_reset``; four-state simulation
-       (*open*)
    * - R4
      - A core reset with reads outstanding lets a new walk reuse an AXI ID
        and take the old beat.
