@@ -5,8 +5,8 @@ The plan was reviewed against the requirements before design work began, and
 again later by a second reading. Each row gives a case that broke the plan, how
 severe it is, what the design does about it, and the test or run that shows
 it. R1 to R12 come from the first review and S1 to S6 from the second. A cover
-marked *open* has not run yet. Every bench run named here passed on the RTL of
-commit 74ab03a, the four-state simulation passed on the same RTL, and the
+marked *open* has not run yet. Every bench run named here passed with the RTL and bench of
+commit ca1e2b5 (RTL unchanged since 164d5ad), the four-state simulation passed on that RTL, and the
 placed timing comes from the first placement (commit 164d5ad), whose worst
 paths of crossings 1, 2 and 3 had 136.7, 354.0 and 150.7 ps of slack at SS.
 
