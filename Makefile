@@ -20,7 +20,7 @@ model:
 	$(MAKE) -C model model
 
 # Rebuild everything and run the full sign-off
-signoff: place
+signoff: final
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
 
 # Run what CI runs
@@ -31,6 +31,7 @@ clean:
 	rm -rf build/flow build/signoff
 
 -include flow/flow.mk
+-include flow/backend.mk
 
 # Hold the placed design to the floorplan and scan targets
 check-floorplan:

@@ -48,6 +48,12 @@ what = "unread_input"
 names = ["inval_data"]
 reason = "bits 63:60 are reserved"
 
+# Scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between clk and cfg_clk flip-flops"
+
 # Kit macros with the project's own models
 [[macro]]
 name = "fakeram7_64x256"
