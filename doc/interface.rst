@@ -567,7 +567,12 @@ Requests that meet
    * - two lanes' responses from one ownership bank in one cycle
      - cannot happen; a bank answers at most one lookup a cycle
    * - several responses for one lane in one cycle
-     - the lane sends them one a cycle, round robin by source; none is lost
+     - the lane sends them one a cycle, round robin by source, and none is
+       lost. Ownership banks 0 to 3 are sources 0 to 3 and the walker is
+       source 4. After a response from source s, the next comes from the
+       lowest-numbered waiting source above s, or from the lowest-numbered
+       waiting source when none above s waits. After reset the
+       lowest-numbered waiting source goes first
    * - AXI4-Lite write and read in one cycle
      - both are taken; the read returns the value before the write
    * - ``ENABLE`` cleared with lookups in flight

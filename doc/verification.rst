@@ -165,7 +165,11 @@ bits below a block's size, and record bits 31:18.
        2 to ownership bank 3, which stalls each bank two cycles in three; many
        responses to lane 0 from delayed hits and replayed misses while lanes
        1 to 3 flood TLB bank 0; lane 0 saturated with hits while its misses
-       return.
+       return. In each lane, a translation fault walks while the lane's own
+       ownership bank answers a hit every cycle. Counted from the walk's last
+       AXI read, the walker's response must leave at most one cycle later
+       than with the lane quiet, because round robin puts source 4 right
+       after the bank.
      - R1, R6, S5
    * - ``inval``
      - Each kind of command against lookups in flight, with a walk, an
@@ -266,10 +270,12 @@ What is not checked
 - The order of fault records from different sources, other than the order
   within one ownership bank in ``faults``, because the cycle in which a record
   arises is not visible at the ports.
-- Which lookup a lane answers first when several are ready, and the cycle in
+- Which lookup a lane answers first when several are ready, apart from a
+  walk's response among one bank's hits in ``conflicts``, and the cycle in
   which a replayed response waits 16 cycles and drops ``lane_req_ready``.
 - ``FAULT_DROPS`` saturating at 0xFFFF_FFFF, which takes too long to reach.
-- ``scan_out`` and scan shift, which are covered by the scan simulation.
+- ``scan_out`` and scan shift, which are covered by the scan simulation
+  (``make scan-sim``).
 - Hit latency outside the conflict-free window, which is only printed.
 - A second AXI4-Lite transfer of one direction presented before the previous
   response is taken, because the bench master waits for each response.

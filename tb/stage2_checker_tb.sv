@@ -261,6 +261,14 @@ module stage2_checker_tb;
     target_t    inval_hot_a [16];
     target_t    inval_hot_b [16];
 
+    // one lane's walk response among its hits
+    longint     last_read_cycle = -1;
+    int         turn_lane = -1;
+    bit [127:0] turn_request = '0;
+    int         turn_delay = -1;
+    int         turn_backlog = 0;
+    int         read_backlog = 0;
+
     // AXI4-Lite transfers
     typedef struct packed {
         bit        do_write;
@@ -492,6 +500,7 @@ module stage2_checker_tb;
         int latency;
         fault_set_t candidates;
         bit matched;
+        bit [127:0] untagged;
         tag = response[47:40];
         if (core_closed)
             fail($sformatf("lane %0d response during core reset or its sweep: %s", lane, describe_response(response)));
@@ -525,6 +534,15 @@ module stage2_checker_tb;
             window_responses++;
             if (latency > window_latency)
                 window_latency = latency;
+        end
+
+        if (lane == turn_lane) begin
+            untagged = lookup_request[lane][tag];
+            untagged[111:104] = '0;
+            if (turn_delay < 0 && untagged == turn_request) begin
+                turn_delay = int'(cycle - last_read_cycle);
+                turn_backlog = read_backlog;
+            end
         end
 
         if (trace)
@@ -822,6 +840,12 @@ module stage2_checker_tb;
                     fail("bench: valid without a presented lookup");
                 accept_lookup(lane);
             end
+        end
+
+        if (m_axi_rvalid && m_axi_rready) begin
+            last_read_cycle = cycle;
+            if (turn_lane >= 0)
+                read_backlog = outstanding[turn_lane] + request_queue[turn_lane].size();
         end
 
         // responses
@@ -1502,6 +1526,57 @@ module stage2_checker_tb;
         note($sformatf("%s: %0d responses per 1000 cycles, largest latency %0d", name, window_rate(), window_latency));
     endtask
 
+    // Run a translation fault alone and then among back-to-back hits from the
+    // lane's own ownership bank. The walker is source 4, above every bank, so
+    // round robin sends its response right after the bank's current one.
+    task automatic walk_among_hits(int lane);
+        target_t hits [16];
+        target_t alone;
+        target_t among;
+        bit [127:0] request;
+        int alone_delay;
+
+        for (int k = 0; k < 16; k++)
+            hits[k] = tables::make_target(KIND_OK, lane, k % 4, lane);
+        alone = tables::make_target(KIND_TF_L3, lane, 0, lane);
+        among = tables::make_target(KIND_TF_L3, lane, 1, lane);
+        for (int pass = 0; pass < 2; pass++) begin
+            foreach (hits[k])
+                queue_lookup(lane, tables::request_for(tables::with_access(hits[k])));
+            wait_idle();
+        end
+
+        // time the walk's response from its last read, with the lane quiet
+        turn_lane = lane;
+        request = tables::request_for(alone);
+        turn_request = request;
+        turn_request[111:104] = '0;
+        turn_delay = -1;
+        queue_lookup(lane, request);
+        wait_idle();
+        alone_delay = turn_delay;
+        if (alone_delay < 0)
+            fail($sformatf("bench: lane %0d walk response not seen", lane));
+
+        // repeat it while the bank answers a hit every cycle
+        request = tables::request_for(among);
+        turn_request = request;
+        turn_request[111:104] = '0;
+        turn_delay = -1;
+        queue_lookup(lane, request);
+        for (int i = 0; i < 240; i++)
+            queue_lookup(lane, tables::request_for(tables::with_access(hits[i % 16])));
+        wait_idle();
+        turn_lane = -1;
+        if (turn_backlog < 16)
+            fail($sformatf("bench: lane %0d walk read last with only %0d hits to go", lane, turn_backlog));
+        if (turn_delay > alone_delay + 1)
+            fail($sformatf("lane %0d walk response left %0d cycles after its last read behind bank %0d hits, %0d when alone",
+                           lane, turn_delay, lane, alone_delay));
+        note($sformatf("lane %0d walk response %0d cycles after its last read among hits, %0d alone, %0d hits to go",
+                       lane, turn_delay, alone_delay, turn_backlog));
+    endtask
+
     task automatic test_conflicts();
         target_t one_tlb [4][$];
         target_t one_owner [4][$];
@@ -1564,6 +1639,10 @@ module stage2_checker_tb;
         end
         wait_idle();
         note($sformatf("lane 0 hits answered in at most %0d cycles", window_latency));
+
+        note("walk responses take their turn among one bank's hits");
+        for (int lane = 0; lane < 4; lane++)
+            walk_among_hits(lane);
         settle_faults(1'b0);
     endtask
 
