@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/stage2_checker.toml
 
-.PHONY: all lint bench model signoff ci check check-floorplan four-state clean
+.PHONY: all lint bench model signoff ci check check-floorplan four-state scan-sim clean
 
 all: place
 
@@ -49,3 +49,7 @@ runs/placed.png: build/flow/repair_timing.odb scripts/layout_boxes.tcl scripts/l
 # Four-state power-up simulation: no control output unknown after reset
 four-state:
 	bash scripts/four_state_sim.sh
+
+# Scan shift simulation of the latest stage database after stitching
+scan-sim:
+	bash scripts/scan_shift_sim.sh
