@@ -57,19 +57,24 @@ $(BACKEND_BUILD)/klayout.lyt: $(BACKEND_PLATFORM)/KLayout/asap7.lyt
 		--template $< --output $@ --lef-files $(BACKEND_LEFS) --reference-dir $(BACKEND_BUILD)
 
 $(BACKEND_BUILD)/final.gds: $(BACKEND_BUILD)/final.def $(BACKEND_BUILD)/klayout.lyt
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=stage2_checker \
+	set -o pipefail; GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=stage2_checker \
 		-rd in_def=$(BACKEND_BUILD)/final.def -rd in_files="$(BACKEND_GDS)" \
 		-rd seal_file= -rd out_file=$@ -rd tech_file=$(BACKEND_BUILD)/klayout.lyt -rd layer_map= \
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BACKEND_BUILD)/logs/gds.log
 	@if grep -q '^\[ERROR\]' $(BACKEND_BUILD)/logs/gds.log; then rm -f $@; echo "GDS merge failed"; exit 1; fi
 
-# Clock tree figures at each corner, one corner a session
-clock-report: $(BACKEND_BUILD)/cts.odb
-	$(BACKEND_OPENROAD) -log $(BACKEND_BUILD)/logs/clock_report_slow.log scripts/clock_report.tcl slow
-	$(BACKEND_OPENROAD) -log $(BACKEND_BUILD)/logs/clock_report_fast.log scripts/clock_report.tcl fast
+# Clock tree figures at each corner, one corner a session. Give CLOCK_ODB
+# and CLOCK_SPEF to measure the routed and extracted layout instead.
+CLOCK_ODB ?= $(BACKEND_BUILD)/cts.odb
+CLOCK_SPEF ?=
+clock-report: $(CLOCK_ODB)
+	status=0; for corner in slow fast; do \
+		CLOCK_CORNER=$$corner CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(CLOCK_SPEF) $(BACKEND_OPENROAD) \
+			-log $(BACKEND_BUILD)/logs/clock_report_$$corner.log scripts/clock_report.tcl || status=1; \
+	done; exit $$status
 
 # Hold-buffer area, SLVT share and utilization
 cell-shares: $(BACKEND_BUILD)/final.odb
-	$(BACKEND_OPENROAD) -log $(BACKEND_BUILD)/logs/cell_shares.log scripts/cell_shares.tcl
+	SHARES_ODB=$< $(BACKEND_OPENROAD) -log $(BACKEND_BUILD)/logs/cell_shares.log scripts/cell_shares.tcl
 
 backend-force:

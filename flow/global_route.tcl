@@ -4,6 +4,10 @@ source flow/backend_load.tcl
 open_stage cts
 set congestion_report $flow_dir/reports/congestion.rpt
 
+# Keep a quarter of every layer's tracks back for the detailed router, as
+# the platform does
+set_global_routing_layer_adjustment M2-M7 0.25
+
 # Route every net, and stop on overflow
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $congestion_report -verbose

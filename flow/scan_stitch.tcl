@@ -111,13 +111,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # Keep the cfg_clk flip-flops of a chain together, where the first of them
-# falls, so that the chain changes clock at most twice
+# falls, so that the chain changes clock at most twice. A clk flip-flop
+# stays at each end, because the scan ports are timed against clk.
 set grouped {}
 foreach members $chains {
     set config [lsearch -all -inline -index 3 $members cfg_clk]
     if {[llength $config]} {
-        set start [lsearch -index 3 $members cfg_clk]
         set core [lsearch -all -inline -not -index 3 $members cfg_clk]
+        set start [lsearch -index 3 $members cfg_clk]
+        set start [expr {max(1, min($start, [llength $core] - 1))}]
         set members [concat [lrange $core 0 [expr {$start - 1}]] $config [lrange $core $start end]]
     }
     lappend grouped $members
