@@ -14,8 +14,9 @@ ownership banks across the south with the gap for the south-edge pins, the
 walk cache on the east and the fault queue on the west (grey macros; flip-flops
 dark blue, other cells light blue).
 
-The design is **not signed off**. It has been taken through placement; the
-clock tree, routing and the full sign-off run are still open.
+The design is **not signed off**. It has been taken through the clock tree
+and global routing; detailed routing, the GDS and the full sign-off run are
+still open, and the RTL is not frozen yet.
 
 ## Targets and results
 
@@ -23,14 +24,32 @@ clock tree, routing and the full sign-off run are still open.
 |---|---|---|---|
 | sustained lookups per 1,000 cycles | at least 4,000 | 4,000 | bench run `workload` (ca1e2b5) |
 | hit latency | at most 8 cycles | 8 | bench run `workload` (ca1e2b5) |
-| cells (planned size) | 48,000 estimate, 96,000 ceiling | 88,384 at 16 walk contexts, 84,359 at 8 | first synthesis (d090bbb); first placement (164d5ad) |
+| cells (planned size) | 48,000 estimate, 96,000 ceiling | 88,384 at 16 walk contexts, 84,359 at 8 (`WALKS` = 8) | first synthesis (d090bbb); first placement (164d5ad) |
+| cell area after synthesis | | 12,913 um2 (Liberty) | first synthesis (d090bbb) |
 | outline | 1.6:1, 56% utilization | 201.15 x 321.84 um die, 55.99% at floorplan | first placement (164d5ad) |
 | placed setup slack at SS | better than -45 ps | WNS +6.5 ps, TNS 0 | first placement (164d5ad) |
-| SLVT share | at most 25% of cells | 6.0% after placement | first placement (164d5ad) |
-| clock insertion, skew | 350 ps (420 ps divided), 80 ps | not run yet | |
-| hold buffers | under 10% of cell area | not run yet | |
-| setup and hold at SS and FF, routed | no negative slack | not run yet | |
-| static IR drop | 2% per rail | not run yet | |
+| clock insertion at SS | at most 350 ps (420 ps to `cfg_clk`) | 366.9 ps (**missed**); `cfg_clk` 384.7 ps | clock tree (8728527) |
+| clock skew, every register and macro clock pin | at most 80 ps | 56.5 ps at SS, 44.1 ps at FF | clock tree (8728527) |
+| macro clock pins early | at most 35 ps at SS | 1 to 32 ps | clock tree (8728527) |
+| hold buffers | under 10% of cell area | 2.92% | clock tree (8728527) |
+| SLVT share | at most 25% of cells | 7.88% | clock tree (8728527) |
+| global routing | no overflow | 0 overflow; setup WNS -1.7 ps at SS, hold WNS +2.0 ps at FF | global route (8728527) |
+| setup and hold at SS and FF, routed, extracted | no negative slack | not run yet | |
+| DRC, LVS, static IR drop (2% per rail) | | not run yet | |
+
+Figures from the clock tree on are the flow's own, with placement or global
+route parasitics; only the sign-off run, which has not been made, judges the
+routed design. Open items and known weaknesses:
+
+- Clock insertion misses its limit by 17 ps on placement estimates (listed in
+  `signoff/pending`).
+- The scan shift simulation traced all eight chains but did not finish its
+  pattern in Icarus (listed in `signoff/pending`).
+- Synthesis merges the sweep registers of the eight banks into one flip-flop
+  each, so one register drives macro addresses across the die. It meets
+  timing so far, but the registers should be kept apart per bank.
+- Detailed routing, the GDS, the views for integration, and the full
+  sign-off run in both modes have not run.
 
 ## Using the repository
 
