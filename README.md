@@ -58,7 +58,11 @@ routed design. Open items and known weaknesses:
 | `make check` | what CI runs: the bench and mutants through sign-off, the flow through global placement, early sign-off of the constraints, and the floorplan check |
 | `make bench` | the testbench runs through `signoff` |
 | `make synth`, `make floorplan`, `make place` | the flow to each stage; a stage reruns only when the content of its inputs changes |
+| `make four-state` | the four-state power-up simulation in Icarus |
+| `make scan-sim` | the scan shift simulation of the stitched netlist |
+| `make route`, `make final` | the back end: scan chains, clock tree, routing, fill and GDS |
 | `make model` | the protocol models (outside CI; needs `rumur`) |
+| `make runs/placed.png` | the layout picture above, drawn from the placed database |
 | `make signoff` | every stage and the full sign-off run (hours) |
 
 The test command is `make check` (CI calls it through `.ci/run`).
