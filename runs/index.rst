@@ -71,3 +71,43 @@ measured.
      - 
      - 15,112
      - :doc:`2026-12-21-first-placement`
+   * - scan chain stitching
+     - 717779e
+     - scan chains
+     - not run
+     - not run
+     - -58.0 (first run)
+     - 
+     - 
+     - not run
+     - :doc:`2026-12-21-scan-stitch`
+   * - scan shift simulation
+     - 5b45185
+     - clock tree
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`2026-12-21-scan-shift-sim`
+   * - designed clock tree
+     - 8728527
+     - clock tree
+     - +5.4
+     - 0
+     - +4.4
+     - 
+     - 
+     - 16,187
+     - :doc:`2026-12-21-clock-tree`
+   * - global route
+     - 8728527
+     - global route
+     - -1.7
+     - -1.7
+     - +2.0
+     - 0
+     - 
+     - 16,224
+     - (flow log only)
