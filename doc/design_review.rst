@@ -82,14 +82,17 @@ paths of crossings 1, 2 and 3 had 136.7, 354.0 and 150.7 ps of slack at SS.
      - medium
      - An M7 trunk with large buffers to a central root, and large clock
        gates.
-     - insertion and skew script (*open*)
+     - insertion and skew script: 366.9 ps at SS on the clock-tree
+       database, 17 ps over the limit (still open); skew 56.5 ps
    * - R10
      - An early macro clock at FF leaves about 0 ps of hold margin at macro
        inputs, and the write data is still a hold path.
      - medium
      - The macro clock offset is stated at SS, and about 6,400 hold cells are
        budgeted.
-     - hold-cell area script and macro clock arrival report (*open*)
+     - hold-cell area script (2.92% of cell area) and macro clock arrival
+       report (1 to 32 ps early at SS, 2 to 22 ps at FF), on the
+       clock-tree database
    * - R11
      - The cell area estimate leaves 0.1 um2 for each cell that is not a
        flip-flop.
