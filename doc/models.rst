@@ -88,15 +88,15 @@ way of the reset.
 It leaves out:
 
 - external aborts by default. ``ABORTS`` adds a read error on every beat
-  (5,580,069 states, 214 s, no error). An abort leaves by the same route as
+  (5,580,069 states, 217 s, no error). An abort leaves by the same route as
   a translation fault.
 - wider invalidations than needed. Each change is paired with the narrowest
   kind that covers it, because a wider kind removes a superset. ``WIDE`` adds
-  the others.
+  the others (2,998,068 states, 138 s, no error).
 - a second page, a second guest VM, a third context and a second change.
   With two pages the model has 23.5 million states and the liveness check
-  does not finish in 600 s. With three contexts it passes 13 million states
-  in 170 s and had not finished.
+  does not finish in 600 s. With three contexts the run had passed 19 million
+  states when it was stopped at 300 s.
 - the configuration domain (reset of ``cfg_rst_n``, ``ENABLE``, the
   ownership table base and its core copy), access permissions, fault records
   and cache capacity (no entry is evicted).
@@ -169,8 +169,9 @@ It leaves out:
 - the walk cache and the walk levels. A walk is one wait of any length for its
   beat, so walk cache hits and misses are among the latencies covered.
 - deeper queues. With input and output queues of two entries the model has
-  1,087,203 states and passes in 122 s. Two lookups on each lane did not
-  finish in 600 s.
+  1,093,951 states and passes in 124 s, but three lookups can no longer fill
+  an output queue, so that cover is not reached. Two lookups on each lane did
+  not finish in 600 s.
 - more than one bank of each kind, and permissions, faults and aborts.
 
 The case that the context reservation guards against needs five lookups in
@@ -195,12 +196,15 @@ Both runs used 4 threads of the development machine.
      - result
    * - messages
      - 1,413,269
-     - 54 s
+     - 51 s
      - no error, 4 covers reached
    * - pipeline
      - 926,449
-     - 95 s
+     - 102 s
      - no error, 5 covers reached
+
+The times are for the check alone. Generating and compiling the pipeline
+verifier takes about 2 minutes more, most of it in the compiler.
 
 Neither model found a counterexample in the protocol as decided.
 
@@ -209,7 +213,9 @@ Deliberate faults
 
 Each fault below is a ``BUG`` value. rumur finds every one of them, and its
 trace shows the rule that the protocol needs. The traces are in
-``build/model/*-bug*.log`` after ``make -C model faults``.
+``build/model/*-bug*.log`` after ``make -C model faults``. The search runs on
+4 threads, so another run can report a different trace of the same fault,
+and the lengths in the table are those of one run.
 
 .. list-table::
    :header-rows: 1
@@ -226,33 +232,35 @@ trace shows the rule that the protocol needs. The traces are in
        every fill buffer is empty
    * - messages 2
      - the walker issues reads right after a core reset
-     - read data for another request (19 steps)
+     - read data for another request (18 steps)
      - after a core reset the read master discards old beats and no read
        starts until they have all returned
    * - messages 3
      - the lanes open before the start-up sweep
-     - TLB hit on contents from before reset (3 steps)
+     - TLB hit on contents from before reset (2 steps)
      - lanes and invalidation port stay closed until the sweep after reset
    * - messages 4
      - the drain does not wait for a walk cache fill
-     - stale answer after an invalidation completed (71 steps)
+     - stale answer after an invalidation completed (76 steps)
      - a walk cache fill still to be written keeps the walker from idle
    * - pipeline 1
      - a bank reads its macros without reserving an output entry
-     - queue overflow (23 cycles)
+     - queue overflow (26 cycles)
      - a bank reads only when its output credits, which count the read in
        the macros, are not zero
    * - pipeline 2
      - a TLB fill ignores the way that already holds its page
-     - no two TLB ways hold one page (20 cycles)
+     - no two TLB ways hold one page (14 cycles)
      - a fill replaces the way with the same VMID and page before any other
 
-Messages 1. Lane 0 misses and its walk reads the level-2 descriptor. The
-hypervisor points it at the other leaf table and asks for an invalidation by
-VMID. The walk's leaf read returns the old leaf table's descriptor and the
-walk puts its fill into the TLB fill buffer. The engine sweeps and completes
-at once. Lane 1 then looks up the same page, the TLB bank writes the old fill,
-and lane 1 gets the old translation.
+Messages 1. A lookup of one lane misses and its walk reads the level-2
+descriptor. The hypervisor points that descriptor at the other leaf table and
+asks for an invalidation by VMID. The walk's leaf read returns the old leaf
+table's descriptor, and the walk puts its fill into the TLB fill buffer. The
+engine sweeps and completes at once. The other lane then looks up the same
+page, the TLB bank writes the old fill, and the new lookup gets the old
+translation. (The lanes are symmetric in the model, so a trace may name
+either one first.)
 
 Messages 2. A walk has its leaf read outstanding on context 0 when the core
 reset comes. After the start-up sweep a new lookup starts a walk on context 0
@@ -273,11 +281,11 @@ whose response-queue credit is still on its way back. The bank reads the next
 lookup anyway, and when that read reaches the output queue the hit has not
 left, so the push overflows.
 
-Pipeline 2. Lane 0 and lane 1 miss on page 0 one after the other, and page 1
-is already cached. The second walk of page 0 starts while the first one's fill
-is still in the fill buffer. The first fill takes the free way. The second
-finds no free way, skips the match and takes the victim way, which held
-page 1, so both ways hold page 0.
+Pipeline 2. Two lookups of page 0 miss one after the other. The second walk
+starts while the first walk's fill is being written, and that fill takes
+way 0. The second fill skips the match and takes the free way 1, so both ways
+hold page 0. In longer traces it takes the victim way instead, with the same
+result.
 
 Decisions taken in the models
 -----------------------------

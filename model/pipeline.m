@@ -148,7 +148,13 @@ type
   end;
 
 var
-  st: State;
+  lookups: array [Id] of Lookup;
+  lanes: array [Lane] of LanePort;
+  arbiterTurn: Lane;
+  inputCredit: Credit;
+  tlb: TlbBank;
+  owner: OwnerBank;
+  walker: Walker;
 
 -- look up the tables
 
@@ -275,18 +281,18 @@ end;
 procedure Check(i: Id; e: Entry);
 var g: Granule;
 begin
-  if !st.lookups[i].busy then
+  if !lookups[i].busy then
     error "response for a tag that is not outstanding";
   endif;
-  g := Translate(st.lookups[i].page);
+  g := Translate(lookups[i].page);
   if e.granule != g then
     error "response with a wrong host page";
   endif;
   if e.verdict != Judge(OwnerOf(g)) then
     error "response with a wrong verdict";
   endif;
-  st.lookups[i].busy := false;
-  undefine st.lookups[i].page;
+  lookups[i].busy := false;
+  undefine lookups[i].page;
 end;
 
 function CountIn(q: Queue; i: Id): Depth;
@@ -309,28 +315,28 @@ var n: 0..40;
 begin
   n := 0;
   for l: Lane do
-    n := n + CountIn(st.lanes[l].skid, i);
+    n := n + CountIn(lanes[l].skid, i);
     for s: Source do
-      n := n + CountIn(st.lanes[l].responses[s], i);
+      n := n + CountIn(lanes[l].responses[s], i);
     endfor;
   endfor;
-  n := n + CountIn(st.tlb.input, i);
-  n := n + CountIn(st.tlb.output, i);
-  if st.tlb.stage.valid then
-    if st.tlb.stage.entry.id = i then n := n + 1; endif;
+  n := n + CountIn(tlb.input, i);
+  n := n + CountIn(tlb.output, i);
+  if tlb.stage.valid then
+    if tlb.stage.entry.id = i then n := n + 1; endif;
   endif;
   for s: Source do
-    n := n + CountIn(st.owner.input[s], i);
+    n := n + CountIn(owner.input[s], i);
   endfor;
-  n := n + CountIn(st.owner.output, i);
-  if st.owner.stage.valid then
-    if st.owner.stage.entry.id = i then n := n + 1; endif;
+  n := n + CountIn(owner.output, i);
+  if owner.stage.valid then
+    if owner.stage.entry.id = i then n := n + 1; endif;
   endif;
-  n := n + CountIn(st.walker.tlbMiss, i);
-  n := n + CountIn(st.walker.ownerMiss, i);
+  n := n + CountIn(walker.tlbMiss, i);
+  n := n + CountIn(walker.ownerMiss, i);
   for c: Context do
-    if st.walker.contexts[c].phase != Free then
-      if st.walker.contexts[c].id = i & !st.walker.contexts[c].sendSent then
+    if walker.contexts[c].phase != Free then
+      if walker.contexts[c].id = i & !walker.contexts[c].sendSent then
         n := n + 1;
       endif;
     endif;
@@ -340,62 +346,68 @@ end;
 
 function Idle(): boolean;
 begin
-  return (forall i: Id do !st.lookups[i].busy endforall)
-       & (forall c: Context do st.walker.contexts[c].phase = Free endforall)
-       & st.tlb.fill.count = 0 & !st.tlb.fillWrite & st.owner.fill.count = 0;
+  return (forall i: Id do !lookups[i].busy endforall)
+       & (forall c: Context do walker.contexts[c].phase = Free endforall)
+       & tlb.fill.count = 0 & !tlb.fillWrite & owner.fill.count = 0;
 end;
 
 startstate "reset"
 begin
-  undefine st;
+  undefine lookups;
+  undefine lanes;
+  undefine arbiterTurn;
+  undefine inputCredit;
+  undefine tlb;
+  undefine owner;
+  undefine walker;
   for i: Id do
-    st.lookups[i].busy := false;
+    lookups[i].busy := false;
   endfor;
   for l: Lane do
-    Clean(st.lanes[l].skid);
+    Clean(lanes[l].skid);
     for s: Source do
-      Clean(st.lanes[l].responses[s]);
+      Clean(lanes[l].responses[s]);
     endfor;
-    st.lanes[l].turn := FromBank;
-    Grant(st.owner.responseCredit[l], RESPONSE_DEPTH);
-    Grant(st.walker.responseCredit[l], RESPONSE_DEPTH);
+    lanes[l].turn := FromBank;
+    Grant(owner.responseCredit[l], RESPONSE_DEPTH);
+    Grant(walker.responseCredit[l], RESPONSE_DEPTH);
   endfor;
-  st.arbiterTurn := 0;
-  Grant(st.inputCredit, INPUT_DEPTH);
+  arbiterTurn := 0;
+  Grant(inputCredit, INPUT_DEPTH);
 
-  Clean(st.tlb.input);
-  Clean(st.tlb.fill);
-  st.tlb.fillWrite := false;
-  st.tlb.written := false;
+  Clean(tlb.input);
+  Clean(tlb.fill);
+  tlb.fillWrite := false;
+  tlb.written := false;
   for w: WayIndex do
-    st.tlb.set[w].valid := false;
+    tlb.set[w].valid := false;
   endfor;
-  st.tlb.victim := 0;
-  st.tlb.stage.valid := false;
-  Clean(st.tlb.output);
-  Grant(st.tlb.outputCredit, OUTPUT_DEPTH);
-  Grant(st.tlb.ownerCredit, OWNER_DEPTH);
-  Grant(st.tlb.missCredit, MISS_DEPTH);
+  tlb.victim := 0;
+  tlb.stage.valid := false;
+  Clean(tlb.output);
+  Grant(tlb.outputCredit, OUTPUT_DEPTH);
+  Grant(tlb.ownerCredit, OWNER_DEPTH);
+  Grant(tlb.missCredit, MISS_DEPTH);
 
   for s: Source do
-    Clean(st.owner.input[s]);
+    Clean(owner.input[s]);
   endfor;
-  st.owner.turn := FromBank;
-  Clean(st.owner.fill);
-  st.owner.line.valid := false;
-  st.owner.stage.valid := false;
-  Clean(st.owner.output);
-  Grant(st.owner.outputCredit, OUTPUT_DEPTH);
-  Grant(st.owner.missCredit, MISS_DEPTH);
+  owner.turn := FromBank;
+  Clean(owner.fill);
+  owner.line.valid := false;
+  owner.stage.valid := false;
+  Clean(owner.output);
+  Grant(owner.outputCredit, OUTPUT_DEPTH);
+  Grant(owner.missCredit, MISS_DEPTH);
 
-  Clean(st.walker.tlbMiss);
-  Clean(st.walker.ownerMiss);
+  Clean(walker.tlbMiss);
+  Clean(walker.ownerMiss);
   for c: Context do
-    Release(st.walker.contexts[c]);
+    Release(walker.contexts[c]);
   endfor;
-  Grant(st.walker.tlbFillCredit, FILL_DEPTH);
-  Grant(st.walker.ownerFillCredit, FILL_DEPTH);
-  Grant(st.walker.forwardCredit, OWNER_DEPTH);
+  Grant(walker.tlbFillCredit, FILL_DEPTH);
+  Grant(walker.ownerFillCredit, FILL_DEPTH);
+  Grant(walker.forwardCredit, OWNER_DEPTH);
 end;
 
 -- Skip inputs that have no effect, so that no cycle is explored twice.
@@ -404,7 +416,7 @@ var request: Request;
 begin
   for c: Context do
     if ((beats >> c) & 1) = 1 then
-      if st.walker.contexts[c].phase != Walking & st.walker.contexts[c].phase != Fetching then
+      if walker.contexts[c].phase != Walking & walker.contexts[c].phase != Fetching then
         return false;
       endif;
     endif;
@@ -412,10 +424,10 @@ begin
   for l: Lane do
     request := (inputs / Power(PAGES + 1, l)) % (PAGES + 1);
     if request != PAGES then
-      if st.lanes[l].skid.count >= SKID_DEPTH then
+      if lanes[l].skid.count >= SKID_DEPTH then
         return false;
       endif;
-      if !(exists i: Id do LaneOf(i) = l & !st.lookups[i].busy endexists) then
+      if !(exists i: Id do LaneOf(i) = l & !lookups[i].busy endexists) then
         return false;
       endif;
     endif;
@@ -462,7 +474,14 @@ var sendOwnerFillContext: Context;
 var sendAnswer: array [Lane] of boolean;
 var sendAnswerContext: array [Lane] of Context;
 begin
-  old := st;
+  -- keep the registers of the cycle before
+  old.lookups := lookups;
+  old.lanes := lanes;
+  old.arbiterTurn := arbiterTurn;
+  old.inputCredit := inputCredit;
+  old.tlb := tlb;
+  old.owner := owner;
+  old.walker := walker;
   for l: Lane do
     request[l] := (inputs / Power(PAGES + 1, l)) % (PAGES + 1);
   endfor;
@@ -471,18 +490,18 @@ begin
   endfor;
 
   -- take in returned credits
-  Collect(st.inputCredit, old.inputCredit);
-  Collect(st.tlb.outputCredit, old.tlb.outputCredit);
-  Collect(st.tlb.ownerCredit, old.tlb.ownerCredit);
-  Collect(st.tlb.missCredit, old.tlb.missCredit);
-  Collect(st.owner.outputCredit, old.owner.outputCredit);
-  Collect(st.owner.missCredit, old.owner.missCredit);
-  Collect(st.walker.tlbFillCredit, old.walker.tlbFillCredit);
-  Collect(st.walker.ownerFillCredit, old.walker.ownerFillCredit);
-  Collect(st.walker.forwardCredit, old.walker.forwardCredit);
+  Collect(inputCredit, old.inputCredit);
+  Collect(tlb.outputCredit, old.tlb.outputCredit);
+  Collect(tlb.ownerCredit, old.tlb.ownerCredit);
+  Collect(tlb.missCredit, old.tlb.missCredit);
+  Collect(owner.outputCredit, old.owner.outputCredit);
+  Collect(owner.missCredit, old.owner.missCredit);
+  Collect(walker.tlbFillCredit, old.walker.tlbFillCredit);
+  Collect(walker.ownerFillCredit, old.walker.ownerFillCredit);
+  Collect(walker.forwardCredit, old.walker.forwardCredit);
   for l: Lane do
-    Collect(st.owner.responseCredit[l], old.owner.responseCredit[l]);
-    Collect(st.walker.responseCredit[l], old.walker.responseCredit[l]);
+    Collect(owner.responseCredit[l], old.owner.responseCredit[l]);
+    Collect(walker.responseCredit[l], old.walker.responseCredit[l]);
   endfor;
 
   -- answer one response on each lane, round robin
@@ -506,13 +525,13 @@ begin
     if response[l] then
       picked := old.lanes[l].responses[responseSource[l]].entry[0];
       Check(picked.id, picked);
-      Pop(st.lanes[l].responses[responseSource[l]]);
+      Pop(lanes[l].responses[responseSource[l]]);
       if responseSource[l] = FromBank then
-        st.owner.responseCredit[l].returning := true;
-        st.lanes[l].turn := FromWalker;
+        owner.responseCredit[l].returning := true;
+        lanes[l].turn := FromWalker;
       else
-        st.walker.responseCredit[l].returning := true;
-        st.lanes[l].turn := FromBank;
+        walker.responseCredit[l].returning := true;
+        lanes[l].turn := FromBank;
       endif;
     endif;
   endfor;
@@ -532,33 +551,33 @@ begin
   endif;
   if sent then
     picked := old.lanes[sentLane].skid.entry[0];
-    Pop(st.lanes[sentLane].skid);
-    Spend(st.inputCredit);
-    st.arbiterTurn := (sentLane + 1) % LANES;
+    Pop(lanes[sentLane].skid);
+    Spend(inputCredit);
+    arbiterTurn := (sentLane + 1) % LANES;
   endif;
 
   -- give the TLB macros to a fill for two cycles, else to a lookup
   tlbFillRead := false;
   tlbPick := false;
-  st.tlb.written := old.tlb.fillWrite;
+  tlb.written := old.tlb.fillWrite;
   if old.tlb.fillWrite then
-    Pop(st.tlb.fill);
-    st.tlb.fillWrite := false;
-    undefine st.tlb.fillWay;
-    st.tlb.set[old.tlb.fillWay].valid := true;
-    st.tlb.set[old.tlb.fillWay].page := old.tlb.fill.entry[0].page;
-    st.tlb.set[old.tlb.fillWay].granule := old.tlb.fill.entry[0].granule;
-    st.walker.tlbFillCredit.returning := true;
+    Pop(tlb.fill);
+    tlb.fillWrite := false;
+    undefine tlb.fillWay;
+    tlb.set[old.tlb.fillWay].valid := true;
+    tlb.set[old.tlb.fillWay].page := old.tlb.fill.entry[0].page;
+    tlb.set[old.tlb.fillWay].granule := old.tlb.fill.entry[0].granule;
+    walker.tlbFillCredit.returning := true;
   elsif old.tlb.fill.count > 0 then
     tlbFillRead := true;
   elsif old.tlb.input.count > 0
         & (old.tlb.outputCredit.count > 0
            | (BUG = 1 & old.tlb.output.count < OUTPUT_DEPTH)) then
     tlbPick := true;
-    Pop(st.tlb.input);
-    st.inputCredit.returning := true;
+    Pop(tlb.input);
+    inputCredit.returning := true;
     if BUG != 1 then
-      Spend(st.tlb.outputCredit);
+      Spend(tlb.outputCredit);
     endif;
   endif;
 
@@ -584,10 +603,10 @@ begin
     endfor;
     if !chosen then
       choice := old.tlb.victim;
-      st.tlb.victim := (old.tlb.victim + 1) % WAYS;
+      tlb.victim := (old.tlb.victim + 1) % WAYS;
     endif;
-    st.tlb.fillWrite := true;
-    st.tlb.fillWay := choice;
+    tlb.fillWrite := true;
+    tlb.fillWay := choice;
   endif;
 
   -- send the TLB output head to the ownership bank or the walker
@@ -600,9 +619,9 @@ begin
       tlbDispatch := old.tlb.missCredit.count > 0;
     endif;
     if tlbDispatch then
-      Pop(st.tlb.output);
+      Pop(tlb.output);
       if BUG != 1 then
-        st.tlb.outputCredit.returning := true;
+        tlb.outputCredit.returning := true;
       endif;
     endif;
   endif;
@@ -611,11 +630,11 @@ begin
   ownerPick := false;
   undefine ownerPickSource;
   if old.owner.fill.count > 0 then
-    Pop(st.owner.fill);
-    st.owner.line.valid := true;
-    st.owner.line.granule := old.owner.fill.entry[0].granule;
-    st.owner.line.owner := OwnerOf(old.owner.fill.entry[0].granule);
-    st.walker.ownerFillCredit.returning := true;
+    Pop(owner.fill);
+    owner.line.valid := true;
+    owner.line.granule := old.owner.fill.entry[0].granule;
+    owner.line.owner := OwnerOf(old.owner.fill.entry[0].granule);
+    walker.ownerFillCredit.returning := true;
   elsif old.owner.outputCredit.count > 0
         | (BUG = 1 & old.owner.output.count < OUTPUT_DEPTH) then
     for k: 0..1 do
@@ -633,16 +652,16 @@ begin
       endif;
     endfor;
     if ownerPick then
-      Pop(st.owner.input[ownerPickSource]);
+      Pop(owner.input[ownerPickSource]);
       if ownerPickSource = FromBank then
-        st.tlb.ownerCredit.returning := true;
-        st.owner.turn := FromWalker;
+        tlb.ownerCredit.returning := true;
+        owner.turn := FromWalker;
       else
-        st.walker.forwardCredit.returning := true;
-        st.owner.turn := FromBank;
+        walker.forwardCredit.returning := true;
+        owner.turn := FromBank;
       endif;
       if BUG != 1 then
-        Spend(st.owner.outputCredit);
+        Spend(owner.outputCredit);
       endif;
     endif;
   endif;
@@ -657,9 +676,9 @@ begin
       ownerDispatch := old.owner.missCredit.count > 0;
     endif;
     if ownerDispatch then
-      Pop(st.owner.output);
+      Pop(owner.output);
       if BUG != 1 then
-        st.owner.outputCredit.returning := true;
+        owner.outputCredit.returning := true;
       endif;
     endif;
   endif;
@@ -676,8 +695,8 @@ begin
       endif;
     endfor;
     free := free - 1;
-    Pop(st.walker.ownerMiss);
-    st.owner.missCredit.returning := true;
+    Pop(walker.ownerMiss);
+    owner.missCredit.returning := true;
   endif;
   walkStart := false;
   undefine walkContext;
@@ -690,8 +709,8 @@ begin
         endif;
       endif;
     endfor;
-    Pop(st.walker.tlbMiss);
-    st.tlb.missCredit.returning := true;
+    Pop(walker.tlbMiss);
+    tlb.missCredit.returning := true;
   endif;
 
   -- send fills, forwards and verdicts of finished contexts
@@ -713,32 +732,32 @@ begin
          & old.walker.tlbFillCredit.count > 0 then
         sendFill := true;
         sendFillContext := c;
-        st.walker.contexts[c].fillSent := true;
+        walker.contexts[c].fillSent := true;
       endif;
       if !old.walker.contexts[c].sendSent & !sendForward
          & old.walker.forwardCredit.count > 0 then
         sendForward := true;
         sendForwardContext := c;
-        st.walker.contexts[c].sendSent := true;
+        walker.contexts[c].sendSent := true;
       endif;
     case Fetched:
       if !old.walker.contexts[c].fillSent & !sendOwnerFill
          & old.walker.ownerFillCredit.count > 0 then
         sendOwnerFill := true;
         sendOwnerFillContext := c;
-        st.walker.contexts[c].fillSent := true;
+        walker.contexts[c].fillSent := true;
       endif;
       if !old.walker.contexts[c].sendSent
          & !sendAnswer[LaneOf(old.walker.contexts[c].id)]
          & old.walker.responseCredit[LaneOf(old.walker.contexts[c].id)].count > 0 then
         sendAnswer[LaneOf(old.walker.contexts[c].id)] := true;
         sendAnswerContext[LaneOf(old.walker.contexts[c].id)] := c;
-        st.walker.contexts[c].sendSent := true;
+        walker.contexts[c].sendSent := true;
       endif;
     else
     endswitch;
     if old.walker.contexts[c].phase = Walked | old.walker.contexts[c].phase = Fetched then
-      done[c] := st.walker.contexts[c].fillSent & st.walker.contexts[c].sendSent;
+      done[c] := walker.contexts[c].fillSent & walker.contexts[c].sendSent;
     endif;
   endfor;
 
@@ -757,28 +776,28 @@ begin
       endfor;
     endif;
     if accepted[l] then
-      st.lookups[acceptedId[l]].busy := true;
-      st.lookups[acceptedId[l]].page := request[l];
+      lookups[acceptedId[l]].busy := true;
+      lookups[acceptedId[l]].page := request[l];
       picked := Message(acceptedId[l], false, 0);
       undefine picked.hit;
       undefine picked.granule;
       picked.page := request[l];
-      Push(st.lanes[l].skid, picked, SKID_DEPTH);
+      Push(lanes[l].skid, picked, SKID_DEPTH);
     endif;
   endfor;
 
   -- deliver crossing 1
   if sent then
-    Push(st.tlb.input, old.lanes[sentLane].skid.entry[0], INPUT_DEPTH);
+    Push(tlb.input, old.lanes[sentLane].skid.entry[0], INPUT_DEPTH);
   endif;
 
   -- move the TLB read into the output queue
   if old.tlb.stage.valid then
-    Push(st.tlb.output, old.tlb.stage.entry, OUTPUT_DEPTH);
+    Push(tlb.output, old.tlb.stage.entry, OUTPUT_DEPTH);
   endif;
-  st.tlb.stage.valid := tlbPick;
-  undefine st.tlb.stage.entry;
-  undefine st.tlb.stage.afterFill;
+  tlb.stage.valid := tlbPick;
+  undefine tlb.stage.entry;
+  undefine tlb.stage.afterFill;
   if tlbPick then
     picked := old.tlb.input.entry[0];
     hitWay := false;
@@ -791,12 +810,12 @@ begin
         endif;
       endif;
     endfor;
-    st.tlb.stage.afterFill := old.tlb.written;
+    tlb.stage.afterFill := old.tlb.written;
     if hitWay then
-      st.tlb.stage.entry := Message(picked.id, true, g);
+      tlb.stage.entry := Message(picked.id, true, g);
     else
-      st.tlb.stage.entry := Message(picked.id, false, 0);
-      undefine st.tlb.stage.entry.granule;
+      tlb.stage.entry := Message(picked.id, false, 0);
+      undefine tlb.stage.entry.granule;
     endif;
   endif;
 
@@ -804,28 +823,28 @@ begin
   if tlbDispatch then
     picked := old.tlb.output.entry[0];
     if picked.hit then
-      Spend(st.tlb.ownerCredit);
+      Spend(tlb.ownerCredit);
       undefine picked.hit;
-      Push(st.owner.input[FromBank], picked, OWNER_DEPTH);
+      Push(owner.input[FromBank], picked, OWNER_DEPTH);
     else
-      Spend(st.tlb.missCredit);
-      Push(st.walker.tlbMiss, picked, MISS_DEPTH);
+      Spend(tlb.missCredit);
+      Push(walker.tlbMiss, picked, MISS_DEPTH);
     endif;
   endif;
 
   -- move the ownership read into the output queue
   if old.owner.stage.valid then
-    Push(st.owner.output, old.owner.stage.entry, OUTPUT_DEPTH);
+    Push(owner.output, old.owner.stage.entry, OUTPUT_DEPTH);
   endif;
-  st.owner.stage.valid := ownerPick;
-  undefine st.owner.stage.entry;
+  owner.stage.valid := ownerPick;
+  undefine owner.stage.entry;
   if ownerPick then
     picked := old.owner.input[ownerPickSource].entry[0];
     if old.owner.line.valid & old.owner.line.granule = picked.granule then
-      st.owner.stage.entry := Message(picked.id, true, picked.granule);
-      st.owner.stage.entry.verdict := Judge(old.owner.line.owner);
+      owner.stage.entry := Message(picked.id, true, picked.granule);
+      owner.stage.entry.verdict := Judge(old.owner.line.owner);
     else
-      st.owner.stage.entry := Message(picked.id, false, picked.granule);
+      owner.stage.entry := Message(picked.id, false, picked.granule);
     endif;
   endif;
 
@@ -833,29 +852,29 @@ begin
   if ownerDispatch then
     picked := old.owner.output.entry[0];
     if picked.hit then
-      Spend(st.owner.responseCredit[LaneOf(picked.id)]);
+      Spend(owner.responseCredit[LaneOf(picked.id)]);
       undefine picked.hit;
-      Push(st.lanes[LaneOf(picked.id)].responses[FromBank], picked, RESPONSE_DEPTH);
+      Push(lanes[LaneOf(picked.id)].responses[FromBank], picked, RESPONSE_DEPTH);
     else
-      Spend(st.owner.missCredit);
-      Push(st.walker.ownerMiss, picked, MISS_DEPTH);
+      Spend(owner.missCredit);
+      Push(walker.ownerMiss, picked, MISS_DEPTH);
     endif;
   endif;
 
   -- fill the new contexts
   if fetchStart then
-    st.walker.contexts[fetchContext].phase := Fetching;
-    st.walker.contexts[fetchContext].id := old.walker.ownerMiss.entry[0].id;
-    st.walker.contexts[fetchContext].granule := old.walker.ownerMiss.entry[0].granule;
-    st.walker.contexts[fetchContext].fillSent := false;
-    st.walker.contexts[fetchContext].sendSent := false;
+    walker.contexts[fetchContext].phase := Fetching;
+    walker.contexts[fetchContext].id := old.walker.ownerMiss.entry[0].id;
+    walker.contexts[fetchContext].granule := old.walker.ownerMiss.entry[0].granule;
+    walker.contexts[fetchContext].fillSent := false;
+    walker.contexts[fetchContext].sendSent := false;
   endif;
   if walkStart then
-    st.walker.contexts[walkContext].phase := Walking;
-    st.walker.contexts[walkContext].id := old.walker.tlbMiss.entry[0].id;
-    st.walker.contexts[walkContext].page := old.lookups[old.walker.tlbMiss.entry[0].id].page;
-    st.walker.contexts[walkContext].fillSent := false;
-    st.walker.contexts[walkContext].sendSent := false;
+    walker.contexts[walkContext].phase := Walking;
+    walker.contexts[walkContext].id := old.walker.tlbMiss.entry[0].id;
+    walker.contexts[walkContext].page := old.lookups[old.walker.tlbMiss.entry[0].id].page;
+    walker.contexts[walkContext].fillSent := false;
+    walker.contexts[walkContext].sendSent := false;
   endif;
 
   -- end walks and fetches whose beat returns
@@ -863,10 +882,10 @@ begin
     if beat[c] then
       switch old.walker.contexts[c].phase
       case Walking:
-        st.walker.contexts[c].phase := Walked;
-        st.walker.contexts[c].granule := Translate(old.walker.contexts[c].page);
+        walker.contexts[c].phase := Walked;
+        walker.contexts[c].granule := Translate(old.walker.contexts[c].page);
       case Fetching:
-        st.walker.contexts[c].phase := Fetched;
+        walker.contexts[c].phase := Fetched;
       else
       endswitch;
     endif;
@@ -874,41 +893,41 @@ begin
 
   -- deliver the walker's transfers
   if sendFill then
-    Spend(st.walker.tlbFillCredit);
+    Spend(walker.tlbFillCredit);
     picked := Message(old.walker.contexts[sendFillContext].id, true,
                       old.walker.contexts[sendFillContext].granule);
     picked.page := old.walker.contexts[sendFillContext].page;
     undefine picked.id;
-    Push(st.tlb.fill, picked, FILL_DEPTH);
+    Push(tlb.fill, picked, FILL_DEPTH);
   endif;
   if sendForward then
-    Spend(st.walker.forwardCredit);
+    Spend(walker.forwardCredit);
     picked := Message(old.walker.contexts[sendForwardContext].id, false,
                       old.walker.contexts[sendForwardContext].granule);
     undefine picked.hit;
-    Push(st.owner.input[FromWalker], picked, OWNER_DEPTH);
+    Push(owner.input[FromWalker], picked, OWNER_DEPTH);
   endif;
   if sendOwnerFill then
-    Spend(st.walker.ownerFillCredit);
+    Spend(walker.ownerFillCredit);
     picked := Message(0, true, old.walker.contexts[sendOwnerFillContext].granule);
     undefine picked.id;
-    Push(st.owner.fill, picked, FILL_DEPTH);
+    Push(owner.fill, picked, FILL_DEPTH);
   endif;
   for l: Lane do
     if sendAnswer[l] then
-      Spend(st.walker.responseCredit[l]);
+      Spend(walker.responseCredit[l]);
       picked := Message(old.walker.contexts[sendAnswerContext[l]].id, false,
                         old.walker.contexts[sendAnswerContext[l]].granule);
       undefine picked.hit;
       picked.verdict := Judge(OwnerOf(picked.granule));
-      Push(st.lanes[l].responses[FromWalker], picked, RESPONSE_DEPTH);
+      Push(lanes[l].responses[FromWalker], picked, RESPONSE_DEPTH);
     endif;
   endfor;
 
   -- free each context whose fill and lookup have gone
   for c: Context do
     if done[c] then
-      Release(st.walker.contexts[c]);
+      Release(walker.contexts[c]);
     endif;
   endfor;
 end;
@@ -926,71 +945,71 @@ endruleset;
 
 invariant "each outstanding lookup is held exactly once"
   forall i: Id do
-    (st.lookups[i].busy -> Copies(i) = 1) & (!st.lookups[i].busy -> Copies(i) = 0)
+    (lookups[i].busy -> Copies(i) = 1) & (!lookups[i].busy -> Copies(i) = 0)
   endforall;
 
 invariant "credits match free queue entries"
-  st.inputCredit.count + (st.inputCredit.returning ? 1 : 0) + st.tlb.input.count = INPUT_DEPTH
-  & st.tlb.ownerCredit.count + (st.tlb.ownerCredit.returning ? 1 : 0)
-    + st.owner.input[FromBank].count = OWNER_DEPTH
-  & st.walker.forwardCredit.count + (st.walker.forwardCredit.returning ? 1 : 0)
-    + st.owner.input[FromWalker].count = OWNER_DEPTH
-  & st.tlb.missCredit.count + (st.tlb.missCredit.returning ? 1 : 0)
-    + st.walker.tlbMiss.count = MISS_DEPTH
-  & st.owner.missCredit.count + (st.owner.missCredit.returning ? 1 : 0)
-    + st.walker.ownerMiss.count = MISS_DEPTH
-  & st.walker.tlbFillCredit.count + (st.walker.tlbFillCredit.returning ? 1 : 0)
-    + st.tlb.fill.count = FILL_DEPTH
-  & st.walker.ownerFillCredit.count + (st.walker.ownerFillCredit.returning ? 1 : 0)
-    + st.owner.fill.count = FILL_DEPTH
+  inputCredit.count + (inputCredit.returning ? 1 : 0) + tlb.input.count = INPUT_DEPTH
+  & tlb.ownerCredit.count + (tlb.ownerCredit.returning ? 1 : 0)
+    + owner.input[FromBank].count = OWNER_DEPTH
+  & walker.forwardCredit.count + (walker.forwardCredit.returning ? 1 : 0)
+    + owner.input[FromWalker].count = OWNER_DEPTH
+  & tlb.missCredit.count + (tlb.missCredit.returning ? 1 : 0)
+    + walker.tlbMiss.count = MISS_DEPTH
+  & owner.missCredit.count + (owner.missCredit.returning ? 1 : 0)
+    + walker.ownerMiss.count = MISS_DEPTH
+  & walker.tlbFillCredit.count + (walker.tlbFillCredit.returning ? 1 : 0)
+    + tlb.fill.count = FILL_DEPTH
+  & walker.ownerFillCredit.count + (walker.ownerFillCredit.returning ? 1 : 0)
+    + owner.fill.count = FILL_DEPTH
   & (forall l: Lane do
-       st.owner.responseCredit[l].count + (st.owner.responseCredit[l].returning ? 1 : 0)
-       + st.lanes[l].responses[FromBank].count = RESPONSE_DEPTH
-       & st.walker.responseCredit[l].count + (st.walker.responseCredit[l].returning ? 1 : 0)
-       + st.lanes[l].responses[FromWalker].count = RESPONSE_DEPTH
+       owner.responseCredit[l].count + (owner.responseCredit[l].returning ? 1 : 0)
+       + lanes[l].responses[FromBank].count = RESPONSE_DEPTH
+       & walker.responseCredit[l].count + (walker.responseCredit[l].returning ? 1 : 0)
+       + lanes[l].responses[FromWalker].count = RESPONSE_DEPTH
      endforall);
 
 invariant "output entries are reserved for reads in the macros"
   BUG = 1
-  | st.tlb.outputCredit.count + (st.tlb.outputCredit.returning ? 1 : 0)
-    + (st.tlb.stage.valid ? 1 : 0) + st.tlb.output.count = OUTPUT_DEPTH
-  & st.owner.outputCredit.count + (st.owner.outputCredit.returning ? 1 : 0)
-    + (st.owner.stage.valid ? 1 : 0) + st.owner.output.count = OUTPUT_DEPTH;
+  | tlb.outputCredit.count + (tlb.outputCredit.returning ? 1 : 0)
+    + (tlb.stage.valid ? 1 : 0) + tlb.output.count = OUTPUT_DEPTH
+  & owner.outputCredit.count + (owner.outputCredit.returning ? 1 : 0)
+    + (owner.stage.valid ? 1 : 0) + owner.output.count = OUTPUT_DEPTH;
 
 invariant "no two TLB ways hold one page"
   forall w: WayIndex do forall x: WayIndex do
-    (w != x & st.tlb.set[w].valid & st.tlb.set[x].valid) -> st.tlb.set[w].page != st.tlb.set[x].page
+    (w != x & tlb.set[w].valid & tlb.set[x].valid) -> tlb.set[w].page != tlb.set[x].page
   endforall endforall;
 
 invariant "cached entries match the tables"
   (forall w: WayIndex do
-     st.tlb.set[w].valid -> st.tlb.set[w].granule = Translate(st.tlb.set[w].page)
+     tlb.set[w].valid -> tlb.set[w].granule = Translate(tlb.set[w].page)
    endforall)
-  & (st.owner.line.valid -> st.owner.line.owner = OwnerOf(st.owner.line.granule));
+  & (owner.line.valid -> owner.line.owner = OwnerOf(owner.line.granule));
 
 invariant "walks leave one context for ownership fetches"
   (exists c: Context do
-       st.walker.contexts[c].phase != Walking & st.walker.contexts[c].phase != Walked
+       walker.contexts[c].phase != Walking & walker.contexts[c].phase != Walked
      endexists);
 
 liveness "everything drains"
   Idle();
 
 cover "both walk contexts busy"
-  forall c: Context do st.walker.contexts[c].phase != Free endforall;
+  forall c: Context do walker.contexts[c].phase != Free endforall;
 
 cover "a lookup misses while the fill of its page waits"
-  st.tlb.stage.valid & !st.tlb.stage.entry.hit
-  & st.tlb.fill.count > 0 & st.tlb.fill.entry[0].page = st.lookups[st.tlb.stage.entry.id].page;
+  tlb.stage.valid & !tlb.stage.entry.hit
+  & tlb.fill.count > 0 & tlb.fill.entry[0].page = lookups[tlb.stage.entry.id].page;
 
 cover "a lookup hits in the cycle after the fill of its page"
-  st.tlb.stage.valid & st.tlb.stage.entry.hit & st.tlb.stage.afterFill;
+  tlb.stage.valid & tlb.stage.entry.hit & tlb.stage.afterFill;
 
 cover "a page is walked again while its fill waits"
   exists c: Context do
-    st.walker.contexts[c].phase = Walking & st.tlb.fill.count > 0
-    & st.tlb.fill.entry[0].page = st.walker.contexts[c].page
+    walker.contexts[c].phase = Walking & tlb.fill.count > 0
+    & tlb.fill.entry[0].page = walker.contexts[c].page
   endexists;
 
 cover "an output queue head waits for a credit"
-  st.tlb.output.count = OUTPUT_DEPTH & st.tlb.input.count = INPUT_DEPTH;
+  tlb.output.count = OUTPUT_DEPTH & tlb.input.count = INPUT_DEPTH;
