@@ -173,6 +173,9 @@ It leaves out:
   an output queue, so that cover is not reached. Two lookups on each lane did
   not finish in 600 s.
 - more than one bank of each kind, and permissions, faults and aborts.
+- the third port cycle of a TLB fill. The model reads the set and writes it
+  back in two cycles, while the RTL reads it twice and writes in the third,
+  with lookups waiting for all three.
 
 The case that the context reservation guards against needs five lookups in
 flight: two walks waiting to forward, and one lookup each in the walker queue,

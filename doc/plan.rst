@@ -163,7 +163,9 @@ Invalidation and sweeps
 
 The invalidation engine closes the lanes, waits four cycles in a row in which
 every lane has no lookup outstanding, the walker is idle with every fill
-credit returned and every fill buffer is empty, and then sweeps. A sweep step
+credit returned and no walk cache fill pending, and every fill buffer is
+empty, and then sweeps. A walk cache fill still pending would otherwise write
+a removed level-2 descriptor after the sweep. A sweep step
 reads one index of every cache and writes it back with matching entries
 cleared; the engine issues a step every second cycle for indices 0 to 255
 (TLB banks ignore indices above 63). The engine counts eight more cycles after
