@@ -77,4 +77,9 @@ clock-report: $(CLOCK_ODB)
 cell-shares: $(BACKEND_BUILD)/final.odb
 	SHARES_ODB=$< $(BACKEND_OPENROAD) -log $(BACKEND_BUILD)/logs/cell_shares.log scripts/cell_shares.tcl
 
+# Draw the routed design
+runs/routed.png: $(BACKEND_BUILD)/final.odb scripts/layout_boxes.tcl scripts/layout_picture.py
+	PICTURE_ODB=$< PICTURE_BOXES=$(BACKEND_BUILD)/reports/routed_boxes.txt openroad -no_init -exit scripts/layout_boxes.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(BACKEND_BUILD)/reports/routed_boxes.txt $@ routed
+
 backend-force:

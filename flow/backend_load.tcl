@@ -33,7 +33,11 @@ proc open_stage {name {clock_tree_built 1}} {
 
     # Estimate clock wires on M5 rather than the platform's average
     set_wire_rc -clock -layer M5
-    set_routing_layers -signal M2-M7 -clock M4-M7
+
+    # Route the trunk and the upper tree on M6 and M7, where their long runs
+    # see the least resistance. The router takes only nets that drive clock
+    # buffers and gates as clock nets, so the leaf nets stay on M2 to M7.
+    set_routing_layers -signal M2-M7 -clock M6-M7
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 }
 
