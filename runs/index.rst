@@ -110,4 +110,4 @@ measured.
      - 0
      - 
      - 16,224
-     - (flow log only)
+     - :doc:`2026-12-21-global-route`
