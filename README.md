@@ -9,7 +9,7 @@ ASAP7 block at 1.125 GHz (889 ps) with 20 SRAM macros.
 
 <img src="runs/placed.png" alt="placed layout" width="240">
 
-The picture shows the placed design: the TLB banks across the north, the
+The picture shows the placed design of the first placement (commit 164d5ad): the TLB banks across the north, the
 ownership banks across the south with the gap for the south-edge pins, the
 walk cache on the east and the fault queue on the west (grey macros; flip-flops
 dark blue, other cells light blue).
