@@ -111,3 +111,13 @@ measured.
      - 
      - 16,224
      - :doc:`2026-12-21-global-route`
+   * - global route, clock on M6 and M7
+     - 3097ed0
+     - global route
+     - +0.3
+     - 0
+     - -6.6
+     - 0
+     - 
+     - 16,237
+     - :doc:`2026-12-21-global-route`
