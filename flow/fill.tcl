@@ -3,9 +3,10 @@
 source flow/backend_load.tcl
 open_stage detail_route
 
-# Fill every gap in the rows. Decap cells are left out, since after routing
-# they can break the spacing to wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fill every gap in the rows, with the filler of the threshold voltage of the
+# cells beside it. Decap cells are left out, since after routing they can
+# break the spacing to wires.
+filler_placement [concat {*}[lmap vt {L R SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 check_placement -verbose
 
 save_stage fill

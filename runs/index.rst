@@ -121,3 +121,13 @@ measured.
      - 
      - 16,237
      - :doc:`2026-12-21-global-route`
+   * - detailed route, fill, final
+     - see record
+     - GDS
+     - -34.8
+     - -424.6
+     - -1.3
+     - 0
+     - 4
+     - 16,237
+     - :doc:`2026-12-21-detail-route`
