@@ -14,9 +14,11 @@ ownership banks across the south with the gap for the south-edge pins, the
 walk cache on the east and the fault queue on the west (grey macros; flip-flops
 dark blue, other cells light blue).
 
-The design is **not signed off**. It has been taken through the clock tree
-and global routing; detailed routing, the GDS and the full sign-off run are
-still open, and the RTL is not frozen yet.
+The design is **not signed off**. It has been routed, filled and streamed to
+GDS once (commit c3a53da), but the full sign-off run has not been made, and the
+RTL is not frozen yet. On that layout, with the flow's own extraction, setup
+WNS at SS is -34.8 ps (TNS -424.6 ps), hold WNS at FF is -1.3 ps, and the router
+left 4 spacing markers at the TLB tag macros.
 
 ## Targets and results
 
@@ -34,7 +36,7 @@ still open, and the RTL is not frozen yet.
 | hold buffers | under 10% of cell area | 2.92% | clock tree (8728527) |
 | SLVT share | at most 25% of cells | 7.88% | clock tree (8728527) |
 | global routing | no overflow | 0 overflow; setup WNS -1.7 ps at SS, hold WNS +2.0 ps at FF | global route (8728527) |
-| setup and hold at SS and FF, routed, extracted | no negative slack | not run yet | |
+| setup and hold at SS and FF, routed, extracted | no negative slack | setup -34.8 ps at SS, hold -1.3 ps at FF (flow's extraction, **missed**); clock insertion 347.7 ps and skew 79.3 ps at SS | final (c3a53da) |
 | DRC, LVS, static IR drop (2% per rail) | | not run yet | |
 
 Figures from the clock tree on are the flow's own, with placement or global
@@ -48,8 +50,11 @@ routed design. Open items and known weaknesses:
 - Synthesis merges the sweep registers of the eight banks into one flip-flop
   each, so one register drives macro addresses across the die. It meets
   timing so far, but the registers should be kept apart per bank.
-- Detailed routing, the GDS, the views for integration, and the full
-  sign-off run in both modes have not run.
+- The worst routed setup path starts at the merged sweep register; the
+  router's 4 markers come from tag macros placed directly on their descriptor
+  macros. Both need a rerun from synthesis or macro placement.
+- The views for integration and the full sign-off run in both modes have not
+  run.
 
 ## Using the repository
 
