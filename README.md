@@ -43,8 +43,10 @@ Figures from the clock tree on are the flow's own, with placement or global
 route parasitics; only the sign-off run, which has not been made, judges the
 routed design. Open items and known weaknesses:
 
-- Clock insertion misses its limit by 17 ps on placement estimates (listed in
-  `signoff/pending`).
+- One macro clock pin (ownership bank 1's tag) is 8.9 ps late at SS on the
+  extracted layout, against the rule of never late (listed in `signoff/pending`).
+  Insertion, 366.9 ps on placement estimates, is 347.7 ps on the routed layout.
+
 - The scan shift simulation traced all eight chains but did not finish its
   pattern in Icarus (listed in `signoff/pending`).
 - Synthesis merges the sweep registers of the eight banks into one flip-flop
