@@ -447,11 +447,12 @@ proc hang {buffer tap count x y} {
 }
 
 # Hang each macro clock pin back on the register tree through a buffer of
-# its own beside the pin, tapped where the pin lands about 15 ps ahead of
+# its own beside the pin, tapped where the pin lands about 20 ps ahead of
 # the registers the macro exchanges data with. That gives the macro inputs
 # hold margin within the 35 ps allowed. Two more passes correct each choice
-# by the error of the one before.
-set macro_lead 15.0
+# by the error of the one before. With a lead of 15 ps, the extracted
+# layout put the pins from 27 ps early to 9 ps late.
+set macro_lead 20.0
 set buffer_delay 25.0
 set macro_pads 0
 set macro_buffer [$db findMaster BUFx4f_ASAP7_75t_$clock_vt]

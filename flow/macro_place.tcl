@@ -75,10 +75,14 @@ puts [format "TLB banks: pitch %.2f um, channel %.2f um" $tlb_pitch $tlb_channel
 if {$tlb_channel < $min_channel} {
     error "TLB bank channel of $tlb_channel um is below $min_channel um: the core is too narrow"
 }
+# A gap between tag and descriptor macros lets the router reach the tag
+# macro's lowest pins: abutted, they left four M4 spacing markers. The
+# tapcell halo keeps rows out of it.
+set tlb_gap 1.0
 for {set bank 0} {$bank < 4} {incr bank} {
     set x [expr {$core_left + $bank * $tlb_pitch}]
     lassign [put_macro $macro_by_role(fakeram7_64x256.$bank.tag) $x [expr {$core_top - $tlb_height}] MY] x y
-    lassign [put_macro $macro_by_role(fakeram7_64x256.$bank.desc) $x [expr {$y - $tlb_height}] MY] x tlb_bottom
+    lassign [put_macro $macro_by_role(fakeram7_64x256.$bank.desc) $x [expr {$y - $tlb_height - $tlb_gap}] MY] x tlb_bottom
 }
 
 # South band: four ownership banks, each a tag macro (pins east) and a record

@@ -4,6 +4,17 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# Keep each bank's sweep registers apart. They take the same broadcast
+# command in every bank, so opt_merge would otherwise leave one flip-flop to
+# drive the macros of all four banks across the die (the worst setup path of
+# the first routed layout started at such a merged register).
+yosys proc
+yosys flatten
+select -set sweep_flops {w:*_bank.sweep_*_q} {%ci1:+[Q]} {t:$*dff*} %i
+setattr -set keep 1 @sweep_flops
+select -assert-min 16 @sweep_flops
+select -clear
+
 # Elaborate and flatten
 set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]

@@ -34,7 +34,7 @@ signoff_verdict() {
 mkdir -p build/ci
 
 # Run the function checks
-step function signoff_verdict build/ci/function --only lock,design,bench,mutants,goals
+step function signoff_verdict build/ci/function --only lock,design,bench,coverage,mutants,goals
 
 # Power up in four-state simulation
 step four-state bash scripts/four_state_sim.sh
