@@ -1,6 +1,10 @@
 Scan shift simulation after the clock tree
 ==========================================
 
+The first runs below used Icarus and did not finish. The script now uses
+Verilator, and a complete run on the first routed layout is described at the
+end.
+
 ``make scan-sim`` (``scripts/scan_shift_sim.sh``) writes the Verilog netlist
 of the latest stage database from scan stitching on and simulates it in
 shift mode in Icarus, with ``scan_en`` high, both resets released and
@@ -91,3 +95,37 @@ Not checked
 Capture, the routed and final databases (not built yet), and timing. The
 simulation has no delays, so hold on the shift paths is left to the timing
 sign-off.
+
+Verilator run on the first routed layout
+----------------------------------------
+
+The script now builds the cell models with Yosys ``read_liberty`` from the
+SS Liberty files of each threshold voltage that the netlist uses, gives every
+clock gate a renamed copy of the project's ICG model, and compiles with
+Verilator (``--binary --timing``, one simulation thread). Verilator has no
+unknown values, so the testbench no longer times a single 1. It drives the
+pseudo-random stream from the first cycle and finds each chain's length and
+inversion by matching the last 56 bits seen at ``scan_out`` against the
+windows driven into ``scan_in``, true and inverted, then checks twice the
+longest chain's length in more bits.
+
+On ``build/snap_c3a5/final.odb``, a copy of the first routed layout (commit
+c3a53da), the run passed in 274 s, nearly all of it compilation::
+
+   scan_shift: chains hold 23731 flip-flops in all
+   scan_shift: 8 passed, 0 failed
+   scan_shift: pass the chains hold all 23731 scan flip-flops
+   scan_shift: 9 passed, 0 failed
+
+The lengths and inversions equal those of the clock-tree run above. With
+``SCAN_BREAK=1`` the same database failed as it should, in 248 s::
+
+   scan_shift: FAIL chain 0, the bits from scan_in were not seen at scan_out in 23747 cycles
+   scan_shift: FAIL chain 7, the bits from scan_in were not seen at scan_out in 23747 cycles
+   scan_shift: FAIL the chains hold 17798 flip-flops, the netlist has 23731
+   scan_shift: 6 passed, 3 failed
+
+The simulation is two-state and without delays, and ``scan_en`` is tied
+high, so an unknown ``SI``, capture and hold on the shift paths are not
+checked here. The testbench now needs Verilator, since Icarus does not take
+its associative array.
