@@ -19,9 +19,10 @@ bench:
 model:
 	$(MAKE) -C model model
 
-# Rebuild everything and run the full sign-off
-signoff: final
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
+# Rebuild to GDS and the hand-off views, then run the full sign-off and the
+# project's own layout checks (hours, outside CI)
+signoff: final views
+	bash scripts/signoff_all.sh
 
 # Run what CI runs
 ci:

@@ -6,7 +6,7 @@ BACKEND_OPENROAD := openroad -threads 4 -no_init -exit
 # Detailed routing may take 8 threads when nothing else runs beside it
 ROUTE_THREADS ?= 4
 
-.PHONY: scan cts route final clock-report cell-shares backend-force
+.PHONY: scan cts route final views clock-report cell-shares backend-force
 
 scan: $(BACKEND_BUILD)/scan_stitch.odb
 cts: $(BACKEND_BUILD)/cts.odb
@@ -22,14 +22,16 @@ define backend_inputs
 endef
 
 # OpenROAD stages, each from the one before
-BACKEND_STAGES := scan_stitch cts global_route detail_route fill final
+BACKEND_STAGES := scan_stitch cts global_route detail_route eco fill final
 BACKEND_PREVIOUS_scan_stitch := repair_timing
 BACKEND_PREVIOUS_cts := scan_stitch
 BACKEND_PREVIOUS_global_route := cts
 BACKEND_PREVIOUS_detail_route := global_route
-BACKEND_PREVIOUS_fill := detail_route
+BACKEND_PREVIOUS_eco := detail_route
+BACKEND_PREVIOUS_fill := eco
 BACKEND_PREVIOUS_final := fill
 BACKEND_THREADS_detail_route = $(ROUTE_THREADS)
+BACKEND_THREADS_eco = $(ROUTE_THREADS)
 
 define backend_stage
 $(BACKEND_BUILD)/$(1).inputs: $(BACKEND_BUILD)/$(BACKEND_PREVIOUS_$(1)).odb backend-force
@@ -62,6 +64,14 @@ $(BACKEND_BUILD)/final.gds: $(BACKEND_BUILD)/final.def $(BACKEND_BUILD)/klayout.
 		-rd seal_file= -rd out_file=$@ -rd tech_file=$(BACKEND_BUILD)/klayout.lyt -rd layer_map= \
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BACKEND_BUILD)/logs/gds.log
 	@if grep -q '^\[ERROR\]' $(BACKEND_BUILD)/logs/gds.log; then rm -f $@; echo "GDS merge failed"; exit 1; fi
+
+# Hand-off views: Liberty for each corner in a session of its own, since with
+# both loaded the fast model gets slow delays; LEF, netlist, SPEF and SDC once
+BACKEND_VIEWS := $(BACKEND_BUILD)/views/stage2_checker_slow.lib $(BACKEND_BUILD)/views/stage2_checker_fast.lib
+views: $(BACKEND_VIEWS)
+
+$(BACKEND_BUILD)/views/stage2_checker_%.lib: $(BACKEND_BUILD)/final.odb flow/views.tcl constraints/func.sdc
+	BACKEND_CORNER=$* $(BACKEND_OPENROAD) -log $(BACKEND_BUILD)/logs/views_$*.log flow/views.tcl
 
 # Clock tree figures at each corner, one corner a session. Give CLOCK_ODB
 # and CLOCK_SPEF to measure the routed and extracted layout instead.

@@ -1,16 +1,25 @@
 # Back-end stage setup
 
+# Stages read and write build/flow, or the folder given in BACKEND_DIR
 set flow_dir build/flow
+if {[info exists ::env(BACKEND_DIR)]} {
+    set flow_dir $::env(BACKEND_DIR)
+}
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set macro_masters {fakeram7_64x256 fakeram7_256x32 fakeram_256x128 fakeregfile_64x64}
 file mkdir $flow_dir/reports
 
-# Read the slow and fast corners. The SRAM views are typical only, so each
-# corner gets the same one and the SDC derates it.
-define_corners slow fast
+# Read the slow and fast corners, or the one given in BACKEND_CORNER. The
+# SRAM views are typical only, so each corner gets the same one and the SDC
+# derates it.
+set corner_processes {slow SS fast FF}
+if {[info exists ::env(BACKEND_CORNER)]} {
+    set corner_processes [list $::env(BACKEND_CORNER) [dict get $corner_processes $::env(BACKEND_CORNER)]]
+}
+define_corners {*}[dict keys $corner_processes]
 source $platform_dir/liberty_suppressions.tcl
 set library_dates {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
-foreach {corner process} {slow SS fast FF} {
+foreach {corner process} $corner_processes {
     foreach vt {LVT RVT SLVT} {
         dict for {group date} $library_dates {
             set file [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_${date}.lib*]
@@ -29,6 +38,10 @@ proc open_stage {name {clock_tree_built 1}} {
     read_db $flow_dir/$name.odb
     set ::clock_tree_built $clock_tree_built
     read_sdc constraints/func.sdc
+
+    # Free scan_en, which the SDC holds low. Repair then sizes its tree for
+    # slew and fixes hold on the shift paths, which sign-off checks too.
+    unset_case_analysis [get_ports scan_en]
     source $platform_dir/setRC.tcl
 
     # Estimate clock wires on M5 rather than the platform's average
@@ -49,7 +62,7 @@ proc allow_hold_cells {} {
 # Report setup and hold at both corners, in ps
 proc report_stage_timing {title} {
     puts $title
-    foreach corner {slow fast} {
+    foreach corner [dict keys $::corner_processes] {
         puts [format "  %-4s setup WNS %8.1f TNS %10.1f   hold WNS %8.1f TNS %10.1f" $corner \
             [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
             [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
