@@ -40,13 +40,13 @@ $(FLOW_BUILD)/synth.odb: $(FLOW_BUILD)/synth.inputs
 	cp $(FLOW_ORFS_WORK)/reports/asap7/stage2_checker/base/synth_stat.txt $(FLOW_BUILD)/reports/synth_stat.txt
 
 # OpenROAD stages, each from the one before
-FLOW_STAGES := floorplan macro_place pin_place pdn tapcell scan_replace global_place repair_design detail_place repair_timing
+FLOW_STAGES := floorplan macro_place pin_place tapcell pdn scan_replace global_place repair_design detail_place repair_timing
 FLOW_PREVIOUS_floorplan := synth
 FLOW_PREVIOUS_macro_place := floorplan
 FLOW_PREVIOUS_pin_place := macro_place
-FLOW_PREVIOUS_pdn := pin_place
-FLOW_PREVIOUS_tapcell := pdn
-FLOW_PREVIOUS_scan_replace := tapcell
+FLOW_PREVIOUS_pdn := tapcell
+FLOW_PREVIOUS_tapcell := pin_place
+FLOW_PREVIOUS_scan_replace := pdn
 FLOW_PREVIOUS_global_place := scan_replace
 FLOW_PREVIOUS_repair_design := global_place
 FLOW_PREVIOUS_detail_place := repair_design

@@ -1,7 +1,7 @@
 # Power grid
 
 source flow/load.tcl
-open_stage pin_place
+open_stage tapcell
 
 # Supply domain
 set_voltage_domain -name CORE -power VDD -ground VSS

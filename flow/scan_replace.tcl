@@ -1,7 +1,7 @@
 # Scan replacement
 
 source flow/load.tcl
-open_stage tapcell
+open_stage pdn
 
 # scan_replace crashes on this kit, so the swap is done in the database: each
 # DFFHQN (or DFFLQN) becomes the SDFH (or SDFL) of the same drive and

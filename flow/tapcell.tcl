@@ -1,10 +1,11 @@
 # Tap cells
 
 source flow/load.tcl
-open_stage pdn
+open_stage pin_place
 
 # Cut the rows 1 um clear of the macros, and tap every row at both ends and
-# every 25 um, inside the kit's 30 um reach
+# every 25 um, inside the kit's 30 um reach. This comes before the power grid,
+# whose M1 and M2 rails follow the rows and would otherwise cross the macros.
 tapcell -distance 25 \
     -tapcell_master TAPCELL_ASAP7_75t_L \
     -endcap_master TAPCELL_ASAP7_75t_L \
