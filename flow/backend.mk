@@ -32,10 +32,11 @@ BACKEND_PREVIOUS_fill := eco
 BACKEND_PREVIOUS_final := fill
 BACKEND_THREADS_detail_route = $(ROUTE_THREADS)
 BACKEND_THREADS_eco = $(ROUTE_THREADS)
+BACKEND_SOURCES_eco := flow/clock_arrival.tcl
 
 define backend_stage
 $(BACKEND_BUILD)/$(1).inputs: $(BACKEND_BUILD)/$(BACKEND_PREVIOUS_$(1)).odb backend-force
-	$$(call backend_inputs,flow/$(1).tcl flow/backend_load.tcl constraints/func.sdc $(BACKEND_BUILD)/$(BACKEND_PREVIOUS_$(1)).odb)
+	$$(call backend_inputs,flow/$(1).tcl flow/backend_load.tcl $(BACKEND_SOURCES_$(1)) constraints/func.sdc $(BACKEND_BUILD)/$(BACKEND_PREVIOUS_$(1)).odb)
 
 $(BACKEND_BUILD)/$(1).odb: $(BACKEND_BUILD)/$(1).inputs
 	openroad -threads $(or $(BACKEND_THREADS_$(1)),4) -no_init -exit -log $(BACKEND_BUILD)/logs/$(1).log flow/$(1).tcl

@@ -131,3 +131,13 @@ measured.
      - 4
      - 16,237
      - :doc:`2026-12-21-detail-route`
+   * - first sign-off run
+     - c3a53da
+     - sign-off
+     - -34.8
+     - -424.6
+     - -8.3
+     - 0
+     - 267 (sampled windows)
+     - 15,970
+     - :doc:`2026-12-21-first-signoff`
