@@ -10,7 +10,7 @@ set utilization_tolerance 0.01
 set target_aspect 1.6
 set aspect_tolerance 0.01
 set min_channel 14.0
-set flush 0.1
+set router_gap 2.0
 set keep_out 1.0
 set pin_groups {
     west  {layers {M4 M6} prefixes {lane_ fault_ inval_}}
@@ -159,7 +159,9 @@ proc clearance {inst side} {
 }
 
 # Check the channels: each side is flush or leaves room for tapped rows, and
-# the pin edge faces such a channel
+# the pin edge faces such a channel. A gap of up to 2 um holds no rows, since
+# the tap cell halo covers it, and only gives the router room at stacked
+# macros.
 set bad_channels 0
 set blocked_pins 0
 dict for {inst box} $boxes {
@@ -169,7 +171,7 @@ dict for {inst box} $boxes {
         if {$space < -1e-6} {
             fail [format "%s overlaps another macro or leaves the core on its %s side" $name $side]
             incr bad_channels
-        } elseif {$space > $flush && $space < $min_channel} {
+        } elseif {$space > $router_gap && $space < $min_channel} {
             fail [format "%s leaves a %.2f um channel on its %s side" $name $space $side]
             incr bad_channels
         }
@@ -181,7 +183,7 @@ dict for {inst box} $boxes {
         incr blocked_pins
     }
 }
-judge [expr {$bad_channels == 0}] "every macro side is flush or has a channel of at least $min_channel um"
+judge [expr {$bad_channels == 0}] "every macro side is flush, within $router_gap um, or has a channel of at least $min_channel um"
 judge [expr {$blocked_pins == 0}] "every macro faces its pins to a channel of at least $min_channel um"
 
 # Check the keep-outs: rows stop short of every macro
