@@ -22,12 +22,13 @@ define backend_inputs
 endef
 
 # OpenROAD stages, each from the one before
-BACKEND_STAGES := scan_stitch cts global_route detail_route eco fill final
+BACKEND_STAGES := scan_stitch cts global_route detail_route route_extract eco fill final
 BACKEND_PREVIOUS_scan_stitch := repair_timing
 BACKEND_PREVIOUS_cts := scan_stitch
 BACKEND_PREVIOUS_global_route := cts
 BACKEND_PREVIOUS_detail_route := global_route
-BACKEND_PREVIOUS_eco := detail_route
+BACKEND_PREVIOUS_route_extract := detail_route
+BACKEND_PREVIOUS_eco := route_extract
 BACKEND_PREVIOUS_fill := eco
 BACKEND_PREVIOUS_final := fill
 BACKEND_THREADS_detail_route = $(ROUTE_THREADS)
@@ -43,8 +44,10 @@ $(BACKEND_BUILD)/$(1).odb: $(BACKEND_BUILD)/$(1).inputs
 endef
 $(foreach stage,$(BACKEND_STAGES),$(eval $(call backend_stage,$(stage))))
 
-# The final stage writes the DEF beside its database
+# The final stage writes the DEF beside its database. The recipe makes make
+# read the DEF's new date, so that the GDS follows it.
 $(BACKEND_BUILD)/final.def: $(BACKEND_BUILD)/final.odb
+	@test -f $@
 
 # Stream the GDS with the platform's layer map. KLayout finds the LEF files
 # relative to the DEF, so the technology file is written beside it. The

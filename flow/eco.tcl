@@ -1,26 +1,12 @@
 # Timing ECO on the routed layout
 
 source flow/backend_load.tcl
-open_stage detail_route
+open_stage route_extract
 set block [ord::get_db_block]
 
-# Rename each net that shares its name with an instance, since the SPEF
-# reader drops the parasitics of such a net (STA-1652)
-set renamed 0
-foreach net [$block getNets] {
-    if {[$block findInst [$net getName]] ne "NULL"} {
-        $net rename [$net getName]_net
-        incr renamed
-    }
-}
-puts "Renamed $renamed nets that shared a name with an instance"
-
-# Extract the routed wires into both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/eco_before.spef
+# Read the routed layout's parasitics into both corners
 foreach corner {slow fast} {
-    read_spef -corner $corner $flow_dir/eco_before.spef
+    read_spef -corner $corner $flow_dir/route_extract.spef
 }
 report_stage_timing "Timing on the routed layout before the ECO"
 
@@ -108,7 +94,9 @@ foreach inst [$block getInsts] {
         if {$time eq "" || $net eq $tap_net} continue
         set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
         if {$distance > $macro_reach} continue
-        set error [expr {abs($offset + $time - $tap_time + 0.1 * ($distance - $reach_now) - $macro_goal)}]
+        set predicted [expr {$offset + $time - $tap_time + 0.1 * ($distance - $reach_now)}]
+        if {$predicted > -5.0 || $predicted < -30.0} continue
+        set error [expr {abs($predicted - $macro_goal)}]
         if {$error < $best_error} {
             set best $net
             set best_error $error
@@ -216,13 +204,15 @@ puts "Signal nets without wires before routing: $unrouted"
 detailed_route -output_drc $flow_dir/reports/eco_drc.rpt -drc_report_iter_step 10 -verbose 1
 puts "Router violations: [drt::detailed_route_num_drvs]"
 
+# Save before measuring, since extraction drops the router's patches
+save_stage eco
+
 # Measure the result
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/eco_after.spef
+write_spef $flow_dir/eco.spef
 foreach corner {slow fast} {
-    read_spef -corner $corner $flow_dir/eco_after.spef
+    read_spef -corner $corner $flow_dir/eco.spef
 }
 report_stage_timing "Timing on the routed layout after the ECO"
 report_design_area
-
-save_stage eco
