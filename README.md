@@ -7,70 +7,80 @@ ownership table. Four lanes each take one lookup a cycle; a lookup that hits
 in the TLB and in the ownership cache is answered in 8 cycles. It is one flat
 ASAP7 block at 1.125 GHz (889 ps) with 20 SRAM macros.
 
-<img src="runs/placed.png" alt="placed layout" width="240">
+<img src="runs/routed.png" alt="routed layout" width="240">
 
-The picture shows the placed design of the first placement (commit 164d5ad): the TLB banks across the north, the
-ownership banks across the south with the gap for the south-edge pins, the
-walk cache on the east and the fault queue on the west (grey macros; flip-flops
-dark blue, other cells light blue).
+The picture shows the routed design of commit 7aff5bc: the TLB banks across
+the north, the ownership banks across the south with the gap for the
+south-edge pins, the walk cache on the east and the fault queue on the west
+(grey macros; flip-flops dark blue, other cells light blue).
 
-The design is **not signed off**. It has been routed, filled and streamed to
-GDS once (commit c3a53da), but the full sign-off run has not been made, and the
-RTL is not frozen yet. On that layout, with the flow's own extraction, setup
-WNS at SS is -34.8 ps (TNS -424.6 ps), hold WNS at FF is -1.3 ps, and the router
-left 4 spacing markers at the TLB tag macros.
+The design is **not signed off**. The RTL is frozen at commit 164d5ad. The
+full design has been routed, filled and streamed to GDS, and `signoff` has
+run every check in both modes on that layout. The checks that still fail,
+and the project's own targets that are missed, are listed in
+`signoff/pending` with their figures.
 
 ## Targets and results
 
-| target | limit | measured | run |
+Figures are from the second routed layout (commit 7aff5bc) unless the run
+column says otherwise. "Flow" figures come from the flow's own extraction
+and scripts, "sign-off" figures from `signoff run`.
+
+| target | limit | measured | source |
 |---|---|---|---|
-| sustained lookups per 1,000 cycles | at least 4,000 | 4,000 | bench run `workload` (ca1e2b5) |
-| hit latency | at most 8 cycles | 8 | bench run `workload` (ca1e2b5) |
-| cells (planned size) | 48,000 estimate, 96,000 ceiling | 88,384 at 16 walk contexts, 84,359 at 8 (`WALKS` = 8) | first synthesis (d090bbb); first placement (164d5ad) |
-| cell area after synthesis | | 12,913 um2 (Liberty) | first synthesis (d090bbb) |
-| outline | 1.6:1, 56% utilization | 201.15 x 321.84 um die, 55.99% at floorplan | first placement (164d5ad) |
-| placed setup slack at SS | better than -45 ps | WNS +6.5 ps, TNS 0 | first placement (164d5ad) |
-| clock insertion at SS | at most 350 ps (420 ps to `cfg_clk`) | 366.9 ps (**missed**); `cfg_clk` 384.7 ps | clock tree (8728527) |
-| clock skew, every register and macro clock pin | at most 80 ps | 56.5 ps at SS, 44.1 ps at FF | clock tree (8728527) |
-| macro clock pins early | at most 35 ps at SS | 1 to 32 ps | clock tree (8728527) |
-| hold buffers | under 10% of cell area | 2.92% | clock tree (8728527) |
-| SLVT share | at most 25% of cells | 7.88% | clock tree (8728527) |
-| global routing | no overflow | 0 overflow; setup WNS -1.7 ps at SS, hold WNS +2.0 ps at FF | global route (8728527) |
-| setup and hold at SS and FF, routed, extracted | no negative slack | setup -34.8 ps at SS, hold -1.3 ps at FF (flow's extraction, **missed**); clock insertion 347.7 ps and skew 79.3 ps at SS | final (c3a53da) |
-| DRC, LVS, static IR drop (2% per rail) | | not run yet | |
+| sustained lookups per 1,000 cycles | at least 4,000 | 4,000 | sign-off, bench run `workload` |
+| hit latency | at most 8 cycles | 8 | sign-off, bench run `workload` |
+| line and branch coverage | at least 90% | 100% of lines, 99.7% of branches | sign-off |
+| mutants caught | 85% of 30, 70% of 20 in control | 100%, 100% | sign-off |
+| cells | the planned size, as sign-off's size check reads it | 84,496 synthesized, 77,895 of them logic, at `WALKS` = 8; passed | sign-off |
+| standard-cell area | | 16,370 um2 routed; 15,410 um2 of cells and taps at placement | sign-off; flow |
+| die | 1.6:1, 56% at floorplan | 201.528 x 322.38 um, 64,969 um2; 61.7% utilization routed | sign-off |
+| setup slack, SS and FF, both modes | not negative | +2.5 ps at SS (func), +179.8 ps at FF | sign-off |
+| hold slack, SS and FF, both modes | not negative | +4.1 ps at SS; **-2.0 ps at FF** on 9 endpoints | sign-off |
+| clock insertion at SS | at most 350 ps (420 ps to `cfg_clk`) | **362.1 ps**; `cfg_clk` 369.3 ps; 259.7 ps at FF | flow, `make clock-report` |
+| clock skew, every register and macro clock pin | at most 80 ps at SS and FF | **87.7 ps** at SS, 67.8 ps at FF | flow, `make clock-report` |
+| macro clock pins | up to 35 ps early at SS, never late | 20 of 22 met; **two tag macros 1.7 and 14.5 ps late** | flow, `make clock-report` |
+| clock slew | at most 60 ps at TT | **87.2 ps** on 11 of 24,347 pins | sign-off |
+| data slew | at most 320 ps | **367.4 ps**, 288 pins over at SS | sign-off |
+| hold buffers | under 10% of cell area | 3.21% | flow, `make cell-shares` |
+| SLVT share | at most 25% of cells | 6.70% | flow, `make cell-shares` |
+| static IR drop | at most 2% per rail | 1.07% (7.5 mV) | sign-off |
+| DRC, LVS, routing | none | 0 judged DRC markers on 139 of 693 windows; LVS and routing passed | sign-off |
+| power on `workload` | | 145.5 mW, 129.3 mW of it in the macros' Liberty power | sign-off |
+| scan chains | eight of nearly equal length | 8 chains, 24,341 flip-flops, shift simulation passed | `make scan-sim` |
+| four-state power-up | no unknown control output after reset | passed | `make four-state` |
 
-Figures from the clock tree on are the flow's own, with placement or global
-route parasitics; only the sign-off run, which has not been made, judges the
-routed design. Open items and known weaknesses:
+Misses are in bold and listed in `signoff/pending`. The sign-off run
+(`signoff run signoff/stage2_checker.toml -j 8 --record` on a copy of the
+layout) ended in SIGNOFF FAIL with 25 checks passed and `slack`, `clocks` and
+`electrical` failed. Its figures are in `runs/signoff.csv`, and the record is
+`runs/2026-12-22-second-layout.rst`.
 
-- One macro clock pin (ownership bank 1's tag) is 8.9 ps late at SS on the
-  extracted layout, against the rule of never late (listed in `signoff/pending`).
-  Insertion, 366.9 ps on placement estimates, is 347.7 ps on the routed layout.
+## Outline
 
-- The scan shift simulation traced all eight chains but did not finish its
-  pattern in Icarus (listed in `signoff/pending`).
-- Synthesis merges the sweep registers of the eight banks into one flip-flop
-  each, so one register drives macro addresses across the die. It meets
-  timing so far, but the registers should be kept apart per bank.
-- The worst routed setup path starts at the merged sweep register; the
-  router's 4 markers come from tag macros placed directly on their descriptor
-  macros. Both need a rerun from synthesis or macro placement.
-- The views for integration and the full sign-off run in both modes have not
-  run.
+Placement of the second layout measured 38,158 um2 of cells, taps and macros
+(22,748 um2 of it macros) in the 63,603 um2 core, 60% utilization. At 56%
+utilization in a 1.6:1 outline that area needs a core of 68,139 um2, about
+206.4 x 330.2 um, and with the 1.08 um margin on each side a die of about
+208.5 x 332.4 um (69,300 um2). The layouts so far use the outline derived
+from the synthesized area (core 198.99 x 319.68 um, die 201.15 x 321.84 um,
+64,738 um2), which routed without overflow at 62% final utilization.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make check` | what CI runs: the bench and mutants through sign-off, the flow through global placement, early sign-off of the constraints, and the floorplan check |
+| `make check` | what CI runs: the bench, coverage and mutants through sign-off, the four-state simulation, the flow through global placement, early sign-off of the constraints, and the floorplan check |
 | `make bench` | the testbench runs through `signoff` |
 | `make synth`, `make floorplan`, `make place` | the flow to each stage; a stage reruns only when the content of its inputs changes |
 | `make four-state` | the four-state power-up simulation in Icarus |
-| `make scan-sim` | the scan shift simulation of the stitched netlist |
-| `make route`, `make final` | the back end: scan chains, clock tree, routing, fill and GDS |
+| `make scan-sim` | the scan shift simulation of the latest stitched netlist, in Verilator |
+| `make route`, `make final` | the back end: scan chains, clock tree, routing, the routed ECO, fill and GDS |
+| `make views` | the hand-off views in `build/flow/views`: Liberty for the slow and fast corners (one session each), LEF, netlist, SPEF and SDC |
+| `make clock-report`, `make cell-shares` | clock insertion, skew and macro clock arrival at each corner; hold-cell area, SLVT share and utilization |
 | `make model` | the protocol models (outside CI; needs `rumur`) |
-| `make runs/placed.png` | the layout picture above, drawn from the placed database |
-| `make signoff` | every stage and the full sign-off run (hours) |
+| `make runs/placed.png`, `make runs/routed.png` | the layout pictures, drawn from the placed and the final database |
+| `make signoff` | every stage to GDS and the views, then the project's clock, cell-share, scan and four-state scripts and the full sign-off run (hours, outside CI) |
 
 The test command is `make check` (CI calls it through `.ci/run`).
 
