@@ -141,3 +141,23 @@ measured.
      - 267 (sampled windows)
      - 15,970
      - :doc:`2026-12-21-first-signoff`
+   * - second layout, ECO and sign-off run
+     - 7aff5bc
+     - sign-off
+     - +2.5
+     - 0
+     - -2.0
+     - 0
+     - 0
+     - 16,370
+     - :doc:`2026-12-22-second-layout`
+   * - RTL freeze
+     - 164d5ad
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`2026-12-22-rtl-freeze`

@@ -14,11 +14,11 @@ the north, the ownership banks across the south with the gap for the
 south-edge pins, the walk cache on the east and the fault queue on the west
 (grey macros; flip-flops dark blue, other cells light blue).
 
-The design is **not signed off**. The RTL is frozen at commit 164d5ad. The
-full design has been routed, filled and streamed to GDS, and `signoff` has
-run every check in both modes on that layout. The checks that still fail,
-and the project's own targets that are missed, are listed in
-`signoff/pending` with their figures.
+The design is **not signed off**. The RTL is frozen at commit 164d5ad
+(`runs/2026-12-22-rtl-freeze.rst`). The full design has been routed, filled
+and streamed to GDS, and `signoff` has run every check in both modes on that
+layout. The checks that still fail, and the project's own targets that are
+missed, are listed in `signoff/pending` with their figures.
 
 ## Targets and results
 
@@ -65,6 +65,22 @@ utilization in a 1.6:1 outline that area needs a core of 68,139 um2, about
 208.5 x 332.4 um (69,300 um2). The layouts so far use the outline derived
 from the synthesized area (core 198.99 x 319.68 um, die 201.15 x 321.84 um,
 64,738 um2), which routed without overflow at 62% final utilization.
+
+## Known weaknesses
+
+- The DRC deck ran on 139 of the die's 693 windows, as sign-off samples them.
+  The SRAM macros have typical timing views only, so paths through them are
+  estimates at SS and FF.
+- The ECO upsizes clock drivers by a slow-corner slew threshold that stands in
+  for the 60 ps limit at TT, and 11 pins still miss it. Its choice of a tap
+  for a late macro clock pin looks only 60 um around the pin.
+- The scan shift simulation is two-state and without delays, with `scan_en`
+  held high, so it checks neither capture nor hold on the shift paths.
+- The AXI read master issues at most one read every second cycle.
+- `flow/cts.tcl` still holds its own copy of the clock arrival procedures that
+  `flow/clock_arrival.tcl` gives the ECO.
+- CI runs the function checks, the four-state simulation and the flow through
+  global placement; the layout checks run only in `make signoff`.
 
 ## Using the repository
 
