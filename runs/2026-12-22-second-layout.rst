@@ -121,3 +121,49 @@ The flow's repair met the Liberty limit on estimated wires, and the ECO did
 not repair slew. The ECO now repairs slew first, with 15 ps of margin, and
 gives hold 8 ps of margin, since the 3 ps it had were 4 ps short at FF once
 the new wires were routed.
+
+ECO attempts that failed
+------------------------
+
+Two further ECO runs on the same routed layout tried to clear the three
+failed checks, and both stopped in the router. Neither is committed, and the
+layout above stays the one signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO
+     - slew repair
+     - hold margin
+     - hold buffers
+     - nets to route
+     - result
+   * - as committed
+     - none
+     - 3 ps
+     - 231
+     - 660
+     - 0 router violations
+   * - first attempt
+     - 158 buffers in 115 nets
+     - 8 ps
+     - 2,976
+     - 6,360
+     - DRT-1231 in the second optimization pass
+   * - second attempt
+     - 158 buffers in 115 nets
+     - 5 ps
+     - 646
+     - 1,739
+     - DRT-1231 in the second optimization pass
+
+Both stopped on the same pin::
+
+   [ERROR DRT-1231] Pin u_response_crossbar.g_lane\[0\].g_source\[2\].u_queue.entry_q\[98\]$_DFFE_PP_/SI does not have access point
+
+The second attempt also named
+``u_owner_crossbar.g_owner\[0\].g_source\[0\].u_queue.entry_q\[13\]$_DFFE_PP_/D``.
+It tried to take up the wires of such pins' nets and route again, but read
+the pins from the log file, which the router had not yet flushed, so it
+found none. A next attempt must find those pins another way, or take up the
+wires of every net at the cells that the ECO placed beside them.
