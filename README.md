@@ -77,8 +77,13 @@ from the synthesized area (core 198.99 x 319.68 um, die 201.15 x 321.84 um,
 - The scan shift simulation is two-state and without delays, with `scan_en`
   held high, so it checks neither capture nor hold on the shift paths.
 - The AXI read master issues at most one read every second cycle.
-- `flow/cts.tcl` still holds its own copy of the clock arrival procedures that
-  `flow/clock_arrival.tcl` gives the ECO.
+- Flow code repeats itself in three places, left as it is so that the stages
+  of the signed-off layout keep their inputs: `flow/cts.tcl` holds its own
+  copy of the clock arrival procedures in `flow/clock_arrival.tcl` and of the
+  tap search in `flow/eco.tcl`, and `flow/final.tcl` repeats the net renaming
+  of `flow/route_extract.tcl`, where it now finds nothing to rename.
+- Two further ECO runs that repaired slew stopped in the router on a pin
+  without access point (DRT-1231); see `runs/2026-12-22-second-layout.rst`.
 - CI runs the function checks, the four-state simulation and the flow through
   global placement; the layout checks run only in `make signoff`.
 
