@@ -22,7 +22,7 @@ missed, are listed in `signoff/pending` with their figures.
 
 ## Targets and results
 
-Figures are from the second routed layout (commit 7aff5bc) unless the run
+Figures are from the second routed layout (commit 7aff5bc) unless the source
 column says otherwise. "Flow" figures come from the flow's own extraction
 and scripts, "sign-off" figures from `signoff run`.
 
