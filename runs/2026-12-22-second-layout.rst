@@ -167,3 +167,27 @@ It tried to take up the wires of such pins' nets and route again, but read
 the pins from the log file, which the router had not yet flushed, so it
 found none. A next attempt must find those pins another way, or take up the
 wires of every net at the cells that the ECO placed beside them.
+
+A third run, a probe outside the flow with the committed ECO and 5 ps of hold
+margin but no slew repair, inserted 641 hold buffers, routed 1,478 nets with
+0 router violations, and measured with the flow's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO
+     - setup WNS at SS
+     - hold WNS at SS
+     - hold WNS at FF
+   * - as committed (3 ps)
+     - +2.5 ps
+     - +9.5 ps
+     - -1.2 ps
+   * - probe (5 ps)
+     - -0.2 ps (TNS -0.2 ps)
+     - +13.3 ps
+     - +1.0 ps
+
+It trades the hold miss for a setup miss of the same size and leaves the slew
+misses, so it was not taken and has no sign-off run. A next ECO needs setup
+margin as well as hold margin, and slew repair without the unreachable pins.
