@@ -119,3 +119,9 @@ min = 4000
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 8
+
+# Outline fixed at RTL freeze: 1.6:1, 56% starting utilization of the frozen
+# netlist with scan flip-flops, taps and the 20 macros
+[[goal]]
+figure = "die_area_um2"
+max = 69300
