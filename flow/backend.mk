@@ -97,3 +97,15 @@ runs/routed.png: $(BACKEND_BUILD)/final.odb scripts/layout_boxes.tcl scripts/lay
 	$(PYTHON_EXE) scripts/layout_picture.py $(BACKEND_BUILD)/reports/routed_boxes.txt $@ routed
 
 backend-force:
+
+# Drivers, loads and wire lengths of the pins in a sign-off slew report, and
+# the stage that made each driver
+SLEW_REPORT ?= build/signoff/full_r5/timing/func/SS/max_slew.rpt
+SLEW_ODB ?= $(BACKEND_BUILD)/final.odb
+SLEW_PARASITICS ?= $(BACKEND_BUILD)/final.spef
+SLEW_LOG ?= $(BACKEND_BUILD)/logs/slew_sources.log
+SLEW_STAGES ?= $(foreach stage,global_place repair_design repair_timing scan_stitch cts global_route detail_route eco,$(stage)=$(BACKEND_BUILD)/$(stage).odb)
+.PHONY: slew-sources
+slew-sources:
+	SLEW_REPORT=$(SLEW_REPORT) SLEW_ODB=$(SLEW_ODB) SLEW_PARASITICS=$(SLEW_PARASITICS) SLEW_STAGES="$(SLEW_STAGES)" \
+		$(BACKEND_OPENROAD) -log $(SLEW_LOG) scripts/slew_sources.tcl
