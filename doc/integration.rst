@@ -1,0 +1,691 @@
+Integration notes
+=================
+
+The stage-2 ownership checker is one flat ASAP7 hard block with 20 SRAM
+macros, clocked at 1.125 GHz (889 ps). The SoC carries eight instances, one
+per root complex, each with its lookup lanes against the IOMMU. The ports and
+what is seen at them are specified in :doc:`interface`, and the pipeline,
+clocking and floorplan behind them in :doc:`plan`.
+
+The block is not signed off. The figures on this page come from the second
+routed layout (commit 7aff5bc) and the sign-off run on it, recorded in the run
+record "Second routed layout and its sign-off run", and each table names its
+source. The layout is being rebuilt in a larger fixed outline (at most
+69,300 um2, still 1.6:1) with a new clock tree, so the figures in the tables
+will change. The pin edges, port budgets, supply layers and views will not.
+
+Outline and pins
+----------------
+
+The block is a rectangle 1.6 times as tall as it is wide, with the lanes on
+the west edge, the AXI4 read master on the east edge, and the AXI4-Lite slave,
+clock, resets and scan on the south edge. The north edge has no pins. Signals
+use M1 to M7, and M8 and M9 carry only the supply mesh.
+
+.. list-table:: Outline (second layout, commit 7aff5bc)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - value
+   * - die
+     - 201.528 x 322.38 um (64,969 um2)
+   * - core
+     - 199.368 x 320.22 um, 1.08 um inside the die edge on every side
+   * - cells, taps and macros
+     - 61.7% of the core after routing
+
+Every pin is 0.2 um deep at the die edge. Pins alternate between two layers
+and are ordered by lane and bit. The spans are measured from the south-west
+corner of the die.
+
+.. list-table:: Pin edges (second layout, commit 7aff5bc)
+   :header-rows: 1
+   :widths: 10 22 12 56
+
+   * - edge
+     - span (um)
+     - layers
+     - ports, from the lower end of the span
+   * - west
+     - 115.16 to 224.66
+     - M4, M6
+     - ``fault_*`` and ``inval_*`` up to 137.04, ``lane_rsp_*`` to 166.22,
+       ``lane_req_*`` to 224.66, lane 3 lowest and lane 0 highest in each
+       group
+   * - east
+     - 87.23 to 111.76 and 200.03 to 224.60
+     - M4, M6
+     - ``m_axi_r*`` in the lower span and up to 207.18, ``m_axi_ar*`` above.
+       The walk cache lies between the two spans.
+   * - south
+     - 90.35 to 111.12
+     - M5, M7
+     - ``s_axil_*`` up to 100.30, ``clk`` at 100.82 on M7, ``cfg_phase``,
+       ``rst_n``, ``cfg_rst_n``, then ``scan_en``, ``scan_in``,
+       ``scan_out`` from 103.06
+
+The lane and IOMMU budgets of 355 ps assume that the IOMMU abuts the west
+edge, so place it there, with no long wires to these pins. The read master's
+480 ps budget leaves room for repeated wire to a distant fabric port.
+
+Port budgets
+~~~~~~~~~~~~
+
+A budget is the part of the period that you may use outside the block, from
+the clock edge at your launching flip-flop to an input pin, or from an output
+pin to your capturing flip-flop with its setup. Budgets count from the
+mean clock arrival at the block's registers, so your flip-flops on these paths
+must be clocked at that arrival (see `Clock`_). Every minimum delay is 0 ps,
+and every input is driven by a BUFx2_ASAP7_75t_R in the block's constraints.
+The budgets are the specification's, as set in ``constraints/func.sdc`` and
+``constraints/shift.sdc``.
+
+.. list-table:: Port budgets in ``func`` (ps)
+   :header-rows: 1
+   :widths: 16 34 28 10 12
+
+   * - interface
+     - inputs
+     - outputs
+     - budget
+     - against, load
+   * - lanes
+     - ``lane_req_valid``, ``lane_req_data``
+     - ``lane_req_ready``, ``lane_rsp_valid``, ``lane_rsp_data``
+     - 355
+     - ``clk``, 2 fF
+   * - fault stream, invalidation
+     - ``fault_ready``, ``inval_valid``, ``inval_data``
+     - ``fault_valid``, ``fault_data``, ``inval_ready``
+     - 355
+     - ``clk``, 2 fF
+   * - AXI4 read master
+     - ``m_axi_arready``, ``m_axi_rvalid``, ``m_axi_rdata``, ``m_axi_rid``,
+       ``m_axi_rresp``, ``m_axi_rlast``
+     - ``m_axi_ar*`` (valid, addr, id, len, size, burst, cache, prot),
+       ``m_axi_rready``
+     - 480
+     - ``clk``, 4 fF
+   * - AXI4-Lite slave
+     - ``s_axil_*`` valid, address, data, strobe and ready inputs
+     - ``s_axil_*`` ready, valid, read data and response outputs
+     - 890 of 1,778
+     - ``cfg_clk``, 4 fF
+   * - divided-clock phase
+     -
+     - ``cfg_phase``
+     - 445
+     - ``clk``, 4 fF
+   * - scan data
+     - ``scan_in``
+     - ``scan_out``
+     - 355
+     - ``clk``, 4 fF
+   * - resets
+     - ``rst_n``, ``cfg_rst_n``
+     -
+     - 889
+     - first synchronizer stage
+
+``scan_en`` is held low in ``func``. The resets are asynchronous, so they carry
+only a maximum delay of 889 ps from the pin to the first synchronizer stage,
+without clock latency, and no hold check. In ``shift`` every port gets
+4,000 ps of the 10 ns period.
+
+Sign-off measured the registers on port paths within 35.2 ps of the mean
+arrival at SS and 26.2 ps at FF (second layout, commit 7aff5bc). Count this as
+skew between your flip-flops and the block's.
+
+Clock
+-----
+
+``clk`` enters on the south edge in the middle of the pin gap of the
+ownership band, on M7. The clock trunk runs from there to a root in the centre
+of the block. The block has no other clock input.
+
+.. list-table:: Clock arrival behind the ``clk`` pin (ps, second layout, commit 7aff5bc)
+   :header-rows: 1
+   :widths: 16 12 18 18 18 18
+
+   * - clock
+     - corner
+     - mean at registers
+     - earliest
+     - latest
+     - skew
+   * - ``clk``
+     - SS
+     - 311.4
+     - 274.4
+     - 362.1
+     - 87.7
+   * - ``clk``
+     - FF
+     - 217.4
+     - 191.9
+     - 259.7
+     - 67.8
+   * - ``cfg_clk``
+     - SS
+     - 366.9
+     - 363.0
+     - 369.3
+     - 6.4
+   * - ``cfg_clk``
+     - FF
+     - 245.5
+     - 242.8
+     - 247.2
+     - 4.4
+
+The means are from the sign-off run, and the earliest, latest and skew from
+``make clock-report`` on the final extraction. Earliest, latest and skew count
+every register and macro clock pin.
+
+Use the mean arrival of ``clk`` as the insertion delay of the ``clk`` pin when
+you build the SoC clock tree, and as its source latency when you time the SoC
+with a budget model of the block. Your flip-flops that exchange data with the
+block are then clocked with its registers, which is what the port budgets
+assume.
+
+The Liberty models already contain the block's tree. Their arcs count from
+the ``clk`` pin, and ``clk`` carries ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs for your clock tree tool, so add no latency when
+you time with them. When you time with the netlist and SPEF, propagate the
+block's own tree and add none either.
+
+.. list-table:: Clock tree arcs of ``clk`` in the Liberty models, rising edge (ps, views of the second layout, commit 7aff5bc)
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - model
+     - ``min_clock_tree_path``
+     - ``max_clock_tree_path``
+   * - ``stage2_checker_slow``
+     - 256.4
+     - 355.5
+   * - ``stage2_checker_fast``
+     - 182.6
+     - 257.9
+
+These include the 5% timing derates of the constraints, so they span a little
+more than the arrivals in the table above.
+
+Divided clock and ``cfg_phase``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``cfg_clk`` is made inside the block by a clock gate whose enable toggles every
+``clk`` cycle. It rises on every second rising edge of ``clk`` (1,778 ps) and
+is high for half a ``clk`` period. It does not leave the block. The AXI4-Lite
+slave runs on it, and its budget counts from the mean ``cfg_clk`` arrival in
+the table above.
+
+``cfg_phase`` is high in the ``clk`` cycle that ends on a rising edge of
+``cfg_clk``. Run your AXI4-Lite master from ``clk`` with ``cfg_phase`` as its
+enable, or align your own divider to it. While ``cfg_rst_n`` is asserted,
+``cfg_clk`` follows ``clk`` and ``cfg_phase`` is high. After release it
+alternates, starting high in the first cycle.
+
+Resets
+------
+
+Both resets are active low, asynchronous at the pins and synchronized to
+``clk`` inside, so ``clk`` must run while either is asserted. At power-up:
+
+1. Start ``clk``.
+2. Assert ``rst_n`` and ``cfg_rst_n`` together for at least 8 ``clk`` cycles,
+   and release them.
+3. Write ``OWNER_BASE_LO``, ``OWNER_BASE_HI`` and then ``CONTROL`` with
+   ``ENABLE`` set, through the AXI4-Lite slave.
+4. Wait for ``STATUS`` bit 0, or for ``lane_req_ready``. The start-up sweep
+   ends about 520 cycles after ``rst_n`` is released.
+
+A lookup accepted before ``ENABLE`` is set is answered with the verdict
+disabled. Each reset can also be asserted alone, with the effects below. The
+full behaviour is in :doc:`interface`, section "Clocks and resets".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - interface
+     - ``rst_n`` alone
+     - ``cfg_rst_n`` alone
+   * - lanes, invalidation, fault stream
+     - closed. Lookups in flight and queued fault records are lost, and an
+       invalidation must be issued again.
+     - keep running, but the block reads as disabled
+   * - AXI4 read master
+     - finishes the address handshake in progress and discards every beat of
+       an earlier read
+     - keeps running
+   * - AXI4-Lite slave, ``cfg_phase``
+     - keep running
+     - ready low, with a transfer in progress abandoned, and ``cfg_phase``
+       high
+
+Supply and power grid
+---------------------
+
+The block has one supply, ``VDD`` and ``VSS``. Both nets are pins on M8 and
+M9. The M9 straps run across the core from south to north and the M8 straps
+from west to east, at the pitches below.
+
+.. list-table:: Supply pins (second layout, commit 7aff5bc)
+   :header-rows: 1
+   :widths: 14 14 18 18 18 18
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch of each net (um)
+     - ``VDD`` pins
+     - ``VSS`` pins
+   * - M9
+     - vertical
+     - 1.6
+     - 10.8
+     - 18
+     - 19
+   * - M8
+     - horizontal
+     - 0.544
+     - 5.4
+     - 59
+     - 59
+
+Below the mesh the block has M5 straps at 5.4 um, denser M5 straps at 2.7 um
+over the macros, and M1 and M2 rails. Connect your grid to every M9 pin,
+because the block's IR drop was computed with the supply held at each of
+them.
+
+The specification's limit is a static drop of 2% of 0.7 V on each rail, and it
+is shared between the block and the SoC grid, because their drops add. The
+sign-off analysis ran on the ``workload`` power at TT, 145.5 mW a block, which
+counts 3 mW on top of each macro's Liberty power as its full-load figure.
+Eight blocks therefore draw about 1.16 W.
+
+.. list-table:: Static IR drop (second layout, commit 7aff5bc)
+   :header-rows: 1
+   :widths: 14 30 28 28
+
+   * - rail
+     - block drop
+     - worst place
+     - left for the SoC grid
+   * - ``VDD``
+     - 6.76 mV (0.97%)
+     - low fault queue register file
+     - 7.24 mV (1.03%)
+   * - ``VSS``
+     - 7.46 mV (1.07%)
+     - clock buffer at (159.0, 44.3) um
+     - 6.54 mV (0.93%)
+
+Your grid must deliver both rails at the block's M9 pins within the figures
+in the last column.
+
+Placement
+---------
+
+Place every instance in orientation N. Other orientations have not been
+checked. The block keeps its own rows and tap cells 1.08 um inside the die
+edge, and the abstract obstructs every layer from M1 to M9 over the whole
+outline except the pins, so you need no halo for the block's own sake. Keep
+your rows, taps and end caps as your floorplan requires. Inside the block, rows
+stop at least 1 um short of every macro and the supply straps over the macros
+have a halo of 1 um. These keep-outs are inside the outline and need nothing
+from you.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop on one of eight chains. ``scan_in[i]``
+feeds chain i and ``scan_out[i]`` ends it. Shift at 100 MHz, the rate at which
+``shift`` is timed, with ``scan_en`` high. While ``scan_en`` is high the clock
+gate of ``cfg_clk`` is forced open, so the configuration registers shift on
+``clk`` too, and six lockup latches sit where a chain changes clock. Each scan
+flip-flop passes its inverted output along the chain, so a chain with an odd
+count inverts.
+
+.. list-table:: Scan chains (second layout, commit 7aff5bc)
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - chains
+     - flip-flops
+     - ``scan_out`` against ``scan_in``
+   * - 0, 2, 5
+     - 3,042 each
+     - not inverted
+   * - 1, 3, 4, 6, 7
+     - 3,043 each
+     - inverted
+
+The 24,341 flip-flops load in 3,043 shift cycles, or 30.4 us at 100 MHz. The
+scan shift simulation passed on every chain of the final netlist of the
+second layout. It is
+two-state, without delays and with ``scan_en`` held high, so it checks neither
+capture nor hold on the shift paths, and no test patterns exist yet.
+
+Views
+-----
+
+``make views`` writes the hand-off views of the routed block into
+``build/flow/views``. The LEF and both Liberty models are also committed in
+``views/``. Netlist and SPEF are never committed, so build them with
+``make final views``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - view
+     - file
+     - use
+   * - abstract
+     - ``stage2_checker.lef``
+     - placement and routing at the SoC, every corner
+   * - timing model, slow
+     - ``stage2_checker_slow.lib``
+     - setup at SS (0.63 V, 100 C), and hold at SS
+   * - timing model, fast
+     - ``stage2_checker_fast.lib``
+     - hold and setup at FF (0.77 V, 0 C)
+   * - netlist
+     - ``stage2_checker.v``
+     - flat timing, equivalence and gate-level simulation
+   * - parasitics
+     - ``stage2_checker_slow.spef``, ``stage2_checker_fast.spef``
+     - with the netlist at SS and at FF (both are the same extraction)
+   * - constraints
+     - ``stage2_checker_func.sdc``, ``stage2_checker_shift.sdc``
+     - with the netlist, one file for each mode
+   * - layout
+     - ``build/flow/final.gds``
+     - merged into the SoC layout
+
+Each Liberty model is written in a session of its own, with the input driver
+and the output loads taken out of the constraints, so its arcs hold for your
+own driver and load. With that ideal input edge some inputs need hold margin
+from you (see `Estimates and open items`_). The SDC files source ``sdc.tcl``
+of the ``signoff`` installation to place the port budgets on the mean register
+arrival, so they read only where that file is present.
+
+The SRAM macros have no layout in the PDK, and the GDS holds them as empty
+cells of the PDK macro names. Your stream-out must find their layout, or leave
+them as the same black boxes.
+
+Macro clock arrivals
+--------------------
+
+Every SRAM input and output is a fast-corner hold path, so each macro clock
+pin is placed against the flip-flops that it exchanges data with. The target
+is that the macro is early by at most 35 ps at SS and never late. The offset
+is the macro arrival less the mean arrival of those flip-flops, and a negative
+offset is early. Each macro is the instance ``u_macro`` inside the wrapper
+named.
+
+.. list-table:: Macro clock arrivals in ps (second layout, commit 7aff5bc, ``make clock-report`` on the final extraction)
+   :header-rows: 1
+   :widths: 22 7 11 11 7 7 11 11 7
+
+   * - wrapper, pin
+     - SS
+     - drivers at SS
+     - receivers at SS
+     - offset at SS
+     - FF
+     - drivers at FF
+     - receivers at FF
+     - offset at FF
+   * - ``g_owner[0]`` record, ``clk``
+     - 298.3
+     - 293.8 to 331.8
+     - 309.0 to 311.3
+     - -10.7
+     - 207.9
+     - 205.6 to 240.1
+     - 218.0 to 220.1
+     - -9.6
+   * - ``g_owner[0]`` tag, ``clk``
+     - 299.7
+     - 293.8 to 332.3
+     - 309.0 to 311.4
+     - -10.5
+     - 208.5
+     - 205.6 to 240.1
+     - 218.0 to 220.2
+     - -9.5
+   * - ``g_owner[1]`` record, ``clk``
+     - 315.1
+     - 295.5 to 361.6
+     - 315.8 to 318.7
+     - -9.5
+     - 222.4
+     - 207.2 to 257.5
+     - 221.7 to 224.1
+     - -7.1
+   * - ``g_owner[1]`` tag, ``clk``
+     - 320.1
+     - 295.5 to 361.4
+     - 311.2 to 318.7
+     - **+1.7**
+     - 219.1
+     - 207.2 to 257.3
+     - 219.1 to 224.1
+     - -4.2
+   * - ``g_owner[2]`` record, ``clk``
+     - 283.7
+     - 293.2 to 353.6
+     - 335.9 to 339.5
+     - -25.9
+     - 194.0
+     - 204.8 to 254.0
+     - 235.7 to 238.3
+     - -23.1
+   * - ``g_owner[2]`` tag, ``clk``
+     - 325.2
+     - 293.2 to 353.6
+     - 335.9 to 352.3
+     - **+14.5**
+     - 230.4
+     - 204.8 to 254.0
+     - 235.7 to 253.5
+     - +12.3
+   * - ``g_owner[3]`` record, ``clk``
+     - 287.7
+     - 294.4 to 329.2
+     - 303.8 to 310.2
+     - -19.7
+     - 199.3
+     - 205.8 to 230.5
+     - 214.5 to 218.0
+     - -14.0
+   * - ``g_owner[3]`` tag, ``clk``
+     - 289.0
+     - 293.2 to 329.2
+     - 303.8 to 348.5
+     - -19.7
+     - 200.5
+     - 206.1 to 230.5
+     - 214.5 to 251.2
+     - -15.6
+   * - ``g_tlb[0]`` descriptor, ``clk``
+     - 289.3
+     - 291.4 to 321.2
+     - 294.1 to 302.2
+     - -12.3
+     - 193.8
+     - 206.2 to 218.3
+     - 204.3 to 211.6
+     - -15.3
+   * - ``g_tlb[0]`` tag, ``clk``
+     - 289.9
+     - 291.4 to 320.8
+     - 291.6 to 312.6
+     - -14.2
+     - 196.9
+     - 203.9 to 218.0
+     - 204.3 to 213.2
+     - -13.0
+   * - ``g_tlb[1]`` descriptor, ``clk``
+     - 282.6
+     - 275.8 to 321.3
+     - 292.6 to 314.8
+     - -19.4
+     - 195.3
+     - 193.3 to 221.0
+     - 203.0 to 216.5
+     - -13.9
+   * - ``g_tlb[1]`` tag, ``clk``
+     - 292.1
+     - 275.8 to 323.9
+     - 276.6 to 314.8
+     - -14.1
+     - 202.0
+     - 193.3 to 224.1
+     - 194.1 to 216.5
+     - -9.6
+   * - ``g_tlb[2]`` descriptor, ``clk``
+     - 290.8
+     - 279.5 to 311.8
+     - 294.3 to 312.7
+     - -10.2
+     - 202.3
+     - 196.7 to 216.0
+     - 204.9 to 218.3
+     - -6.0
+   * - ``g_tlb[2]`` tag, ``clk``
+     - 288.0
+     - 279.5 to 313.4
+     - 290.6 to 312.7
+     - -14.8
+     - 200.4
+     - 196.7 to 216.0
+     - 200.7 to 218.3
+     - -8.3
+   * - ``g_tlb[3]`` descriptor, ``clk``
+     - 288.9
+     - 289.0 to 314.9
+     - 292.5 to 306.3
+     - -13.5
+     - 199.3
+     - 199.3 to 214.6
+     - 204.5 to 212.0
+     - -9.2
+   * - ``g_tlb[3]`` tag, ``clk``
+     - 282.4
+     - 289.0 to 316.3
+     - 292.4 to 320.6
+     - -20.9
+     - 195.3
+     - 199.3 to 217.4
+     - 202.4 to 231.8
+     - -13.7
+   * - ``u_fault_queue`` high, ``wclk``
+     - 319.0
+     - 306.8 to 345.0
+     - 320.4 to 345.7
+     - -11.7
+     - 221.2
+     - 214.7 to 241.7
+     - 223.0 to 240.0
+     - -10.1
+   * - ``u_fault_queue`` high, ``rclk``
+     - 318.2
+     - 306.8 to 345.0
+     - 320.4 to 345.7
+     - -12.4
+     - 220.6
+     - 214.7 to 241.7
+     - 223.0 to 240.0
+     - -10.7
+   * - ``u_fault_queue`` low, ``wclk``
+     - 305.6
+     - 306.8 to 344.9
+     - 308.0 to 346.1
+     - -22.9
+     - 214.3
+     - 216.6 to 241.6
+     - 216.9 to 240.2
+     - -15.7
+   * - ``u_fault_queue`` low, ``rclk``
+     - 305.6
+     - 306.8 to 344.9
+     - 308.0 to 346.1
+     - -22.9
+     - 214.2
+     - 216.6 to 241.6
+     - 216.9 to 240.2
+     - -15.8
+   * - ``u_walk_cache`` way 0, ``clk``
+     - 297.5
+     - 290.3 to 329.6
+     - 311.8 to 318.5
+     - -15.5
+     - 205.3
+     - 200.0 to 226.7
+     - 214.6 to 219.9
+     - -10.7
+   * - ``u_walk_cache`` way 1, ``clk``
+     - 297.7
+     - 290.3 to 329.6
+     - 311.8 to 318.5
+     - -15.3
+     - 205.5
+     - 200.0 to 226.7
+     - 214.6 to 219.9
+     - -10.4
+
+Drivers are the flip-flops that feed the macro's inputs, and receivers those
+that take its outputs. The two late tag macros in bold miss the target and are
+listed in ``signoff/pending``. These arrivals are inside the block and need
+nothing from you, but they bound the hold margin of every macro path, which
+you see only through the Liberty models.
+
+Estimates and open items
+------------------------
+
+Some figures rest on models that are not final:
+
+- The SRAM macros have typical timing views only. The constraints derate them
+  by 10% at every corner, and every path through a macro, the macro arrivals
+  above and the Liberty arcs that include them are estimates at SS and FF.
+- The macros' power is only what their Liberty views and the 3 mW full-load
+  figure state, so the power and the IR drop are estimates. The drop is
+  static, and the switching activity comes from a simulation without cell
+  delays.
+- Sign-off ran the DRC deck on 139 of the die's 693 windows, with the macros
+  as black boxes by their LEF pins.
+- The PDK has no LVS deck, so sign-off traced the metal to the cell pins
+  instead of extracting devices. It has no antenna rules, so antennas were not
+  checked.
+
+The second layout misses these sign-off checks and targets, which the closing
+run must clear:
+
+.. list-table:: Misses (second layout, commit 7aff5bc)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - figure
+   * - hold at FF, BUFx2 driver
+     - -2.0 ps on 9 endpoints from ``m_axi_rdata`` (sign-off)
+   * - hold at FF, ideal input edge
+     - -12.8 ps from ``fault_ready`` and -10.6 ps from ``m_axi_rdata``
+       (the Liberty constraints at FF, with the flow's extraction)
+   * - clock insertion at SS
+     - 362.1 ps against the limit of 350 ps
+   * - clock skew at SS
+     - 87.7 ps against the limit of 80 ps
+   * - clock slew at TT
+     - 87.2 ps on 11 clock pins against the limit of 60 ps
+   * - data slew at SS
+     - 367.4 ps, 288 pins over the limit of 320 ps
+
+Until the closing run, give ``fault_ready`` and ``m_axi_rdata`` a minimum
+input delay that covers these hold figures for your driver, or time them with
+the fast Liberty model, whose hold arcs carry them.

@@ -115,6 +115,7 @@ builds to survive a fresh checkout.
 - `doc/plan.rst`: the design plan, pipeline, memories, clocking and floorplan.
 - `doc/interface.rst`: ports, formats, registers, resets and the outcome of
   requests that meet.
+- `doc/integration.rst`: pins, budgets, clocks, supply and views for the SoC.
 - `doc/design_review.rst`: the review findings and what covers each.
 - `doc/verification.rst`: the testbench runs.
 - `doc/models.rst`: the protocol models.
