@@ -69,13 +69,24 @@ $(BACKEND_BUILD)/final.gds: $(BACKEND_BUILD)/final.def $(BACKEND_BUILD)/klayout.
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BACKEND_BUILD)/logs/gds.log
 	@if grep -q '^\[ERROR\]' $(BACKEND_BUILD)/logs/gds.log; then rm -f $@; echo "GDS merge failed"; exit 1; fi
 
-# Hand-off views: Liberty for each corner in a session of its own, since with
-# both loaded the fast model gets slow delays; LEF, netlist, SPEF and SDC once
+# Hand-off views: Liberty and SPEF for each corner in a session of its own,
+# since with both loaded the fast model gets slow delays. The slow session
+# also writes the abstract, the netlist and the SDC of each mode.
+.PHONY: views-check views-commit
 BACKEND_VIEWS := $(BACKEND_BUILD)/views/stage2_checker_slow.lib $(BACKEND_BUILD)/views/stage2_checker_fast.lib
 views: $(BACKEND_VIEWS)
 
-$(BACKEND_BUILD)/views/stage2_checker_%.lib: $(BACKEND_BUILD)/final.odb flow/views.tcl constraints/func.sdc
+$(BACKEND_BUILD)/views/stage2_checker_%.lib: $(BACKEND_BUILD)/final.odb flow/views.tcl flow/backend_load.tcl constraints/func.sdc constraints/shift.sdc
 	BACKEND_CORNER=$* $(BACKEND_OPENROAD) -log $(BACKEND_BUILD)/logs/views_$*.log flow/views.tcl
+
+# Compare each model with the flat block's timing at its corner, and read the abstract
+views-check: $(BACKEND_VIEWS)
+	BACKEND_CORNER=slow $(BACKEND_OPENROAD) -log $(BACKEND_BUILD)/logs/views_check_slow.log scripts/check_views.tcl
+	BACKEND_CORNER=fast $(BACKEND_OPENROAD) -log $(BACKEND_BUILD)/logs/views_check_fast.log scripts/check_views.tcl
+
+# Copy the abstract and the models into views/, which sign-off holds to the built ones
+views-commit: $(BACKEND_VIEWS)
+	cp $(BACKEND_BUILD)/views/stage2_checker.lef $(BACKEND_VIEWS) views/
 
 # Clock tree figures at each corner, one corner a session. Give CLOCK_ODB
 # and CLOCK_SPEF to measure the routed and extracted layout instead.

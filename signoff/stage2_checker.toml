@@ -203,3 +203,12 @@ modes = ["func"]
 output_ns = [0.0, 0.355]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# Hand-off views, copied into views/ by make views-commit
+[[rebuilt]]
+committed = "views/stage2_checker.lef"
+built = "$flow/views/stage2_checker.lef"
+
+[[rebuilt]]
+committed = "views/stage2_checker_*.lib"
+built = "$flow/views/stage2_checker_*.lib"
