@@ -8,15 +8,30 @@ cores=${CI_CORES:-8}
 passed=0
 failed=0
 
+# The function checks leave most of their cores idle while the large bench
+# file compiles, so the flow branch beside them takes half as many again.
+flow_cores=$((cores / 2 > 0 ? cores / 2 : 1))
+
+# Run one check with its name before each line of output
 step() {
     local name=$1
     shift
-    echo "check: $name"
+    local start=$SECONDS
+    echo "check: $name started"
+    "$@" 2>&1 | sed -u "s/^/$name | /"
+    local status=${PIPESTATUS[0]}
+    if [ "$status" -eq 0 ]; then
+        echo "check: $name passed in $((SECONDS - start)) s"
+    else
+        echo "check: $name FAILED in $((SECONDS - start)) s"
+    fi
+    return "$status"
+}
+
+count() {
     if "$@"; then
-        echo "check: $name passed"
         passed=$((passed + 1))
     else
-        echo "check: $name FAILED"
         failed=$((failed + 1))
     fi
 }
@@ -25,28 +40,33 @@ step() {
 signoff_verdict() {
     local out=$1
     shift
-    signoff run "$config" "$@" --out "$out" -j "$cores" | tee "$out.log"
+    signoff run "$config" "$@" --out "$out" | tee "$out.log"
     local status=${PIPESTATUS[0]}
     [ "$status" -eq 0 ] || return 1
     tail -n 1 "$out.log" | grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)'
 }
 
 mkdir -p build/ci
+start=$SECONDS
 
-# Run the function checks
-step function signoff_verdict build/ci/function --only lock,design,bench,coverage,mutants,goals
+# Start the function checks beside the flow
+step function signoff_verdict build/ci/function -j "$cores" --only lock,design,bench,coverage,mutants,goals &
+function_job=$!
 
 # Power up in four-state simulation
-step four-state bash scripts/four_state_sim.sh
+count step four-state bash scripts/four_state_sim.sh
 
 # Run the flow through global placement
-step flow make ci-place
+count step flow make ci-place "FLOW_OPENROAD=openroad -threads $flow_cores -no_init -exit"
 
-# Judge constraints and taps on the placed database
-step early signoff_verdict build/ci/early --early build/flow/global_place.odb
+# Judge constraints and taps, and hold the placement to the floorplan targets
+step early signoff_verdict build/ci/early -j "$flow_cores" --early build/flow/global_place.odb &
+early_job=$!
+count step floorplan make check-floorplan
+count wait "$early_job"
 
-# Hold the placement to the floorplan targets
-step floorplan make check-floorplan
+count wait "$function_job"
 
+echo "check: all steps done in $((SECONDS - start)) s"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
