@@ -49,8 +49,10 @@ signoff_verdict() {
 mkdir -p build/ci
 start=$SECONDS
 
-# Start the function checks beside the flow
-step function signoff_verdict build/ci/function -j "$cores" --only lock,design,bench,coverage,mutants,goals &
+# Start the function checks beside the flow. The goals wait for the full
+# sign-off run, since the die area is measured only on the routed layout
+# and a run without it fails every goal.
+step function signoff_verdict build/ci/function -j "$cores" --only lock,design,bench,coverage,mutants &
 function_job=$!
 
 # Power up in four-state simulation
