@@ -536,3 +536,46 @@ Memories
 
 The macro area is 22,748 um2. Each macro's Liberty view is typical only, so it
 carries a 10% derate at every corner.
+
+Floorplan
+---------
+
+The outline is fixed. It holds the frozen netlist as it enters placement at
+the starting utilization of 56%, in a die 1.6 times as tall as it is wide,
+with a margin of 1.08 um between die and core on every side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 16
+
+   * - placed at the start
+     - cells
+     - area (um2)
+   * - scan flip-flops
+     - 24,341
+     - 8,872.3
+   * - clock gates
+     - 277
+     - 85.2
+   * - other cells
+     - 60,673
+     - 5,925.6
+   * - taps
+     - 9,823
+     - 286.4
+   * - SRAM macros
+     - 20
+     - 22,748.3
+   * - total
+     - 95,134
+     - 37,917.8
+
+At 56% this needs a core of 67,710 um2. With core width w and margin m, the
+die is 1.6 times as tall as wide when the core height is 1.6 (w + 2m) - 2m, so
+w solves 1.6 w^2 + 1.2 m w = 67,710 um2, which gives w = 205.26 um. Rounded up
+to whole sites (0.054 um) and rows (0.27 um), the core is 205.308 x 329.940 um
+(3,802 sites by 1,222 rows, 67,739 um2, 55.98% utilization), and the die is
+207.468 x 332.100 um (68,900 um2, aspect 1.601). The floorplan script holds
+these sizes as numbers. Macro, pin and supply placement follow from the core
+by query. The room beyond the synthesized area goes mainly to hold repair
+beside the macros and to the clock tree.

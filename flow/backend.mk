@@ -33,7 +33,9 @@ BACKEND_PREVIOUS_fill := eco
 BACKEND_PREVIOUS_final := fill
 BACKEND_THREADS_detail_route = $(ROUTE_THREADS)
 BACKEND_THREADS_eco = $(ROUTE_THREADS)
-BACKEND_SOURCES_eco := flow/clock_arrival.tcl
+BACKEND_SOURCES_eco := flow/clock_lib.tcl
+BACKEND_SOURCES_cts := flow/clock_lib.tcl
+BACKEND_SOURCES_global_route := flow/clock_lib.tcl
 
 define backend_stage
 $(BACKEND_BUILD)/$(1).inputs: $(BACKEND_BUILD)/$(BACKEND_PREVIOUS_$(1)).odb backend-force

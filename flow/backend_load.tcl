@@ -42,6 +42,7 @@ proc open_stage {name {clock_tree_built 1}} {
     # Free scan_en, which the SDC holds low. Repair then sizes its tree for
     # slew and fixes hold on the shift paths, which sign-off checks too.
     unset_case_analysis [get_ports scan_en]
+    set_max_fanout 32 [current_design]
     source $platform_dir/setRC.tcl
 
     # Estimate clock wires on M5 rather than the platform's average
@@ -75,4 +76,19 @@ proc save_stage {name} {
     global_connect
     write_db $flow_dir/$name.odb
     puts "Saved $flow_dir/$name.odb"
+}
+
+# Rename each net that shares its name with an instance, such as a clock
+# buffer and the net it drives. The SPEF reader takes that net's nodes for
+# pins of the instance and drops their parasitics (STA-1652).
+proc rename_instance_nets {} {
+    set block [ord::get_db_block]
+    set renamed 0
+    foreach net [$block getNets] {
+        if {[$block findInst [$net getName]] ne "NULL"} {
+            $net rename [$net getName]_net
+            incr renamed
+        }
+    }
+    puts "Renamed $renamed nets that shared a name with an instance"
 }

@@ -1,6 +1,7 @@
 # Clock tree
 
 source flow/backend_load.tcl
+source flow/clock_lib.tcl
 open_stage scan_stitch 0
 
 set block [ord::get_db_block]
@@ -9,8 +10,10 @@ set dbu [$block getDbUnitsPerMicron]
 set clock_net [$block findNet clk]
 set config_gate u_clock_reset.u_cfg_gate.u_icg
 set clock_vt SL
-set cluster_size 20
+set cluster_size 16
+set cluster_span 30.0
 set tile_sinks 12
+set group_span 40.0
 
 proc microns {value} {
     global dbu
@@ -29,7 +32,7 @@ proc make_buffer {name master x y input} {
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$inst findITerm Y] connect $net
     return $net
@@ -44,19 +47,20 @@ proc reconnect {items net} {
     }
 }
 
-# Split placed items {x y iterm} into groups of at most size, halving across
-# the longer side each time
-proc bisect {items size} {
-    if {[llength $items] <= $size} {
-        return [list $items]
-    }
+# Split placed items {x y iterm} into groups of at most size whose bounding
+# box spans at most span um, halving across the longer side each time
+proc bisect {items size {span 1e9}} {
     set xs [lmap item $items {lindex $item 0}]
     set ys [lmap item $items {lindex $item 1}]
-    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set sorted [lsort -real -index [expr {$wide ? 0 : 1}] $items]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $items] <= 1 || ([llength $items] <= $size && $width + $height <= $span)} {
+        return [list $items]
+    }
+    set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $items]
     set half [expr {[llength $sorted] / 2}]
-    concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size] [bisect [lrange $sorted $half end] $size]
+    concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+        [bisect [lrange $sorted $half end] $size $span]
 }
 
 proc centroid {items} {
@@ -98,8 +102,9 @@ foreach iterm $macro_pins {
 }
 puts "Took [llength $macro_pins] macro clock pins off clk"
 
-# Run the trunk from the south pin to the root in the centre of the core,
-# with a repeater halfway
+# Run the trunk from a buffer at the south pin straight to the root in the
+# centre of the core. One long M6 and M7 run is faster than a repeater
+# halfway, and the root's input slew stays within limits.
 set core [$block getCoreArea]
 set core_left [microns [$core xMin]]
 set core_bottom [microns [$core yMin]]
@@ -110,8 +115,7 @@ set trunk_x [microns [$pin_box xMin]]
 set root_y [expr {$core_bottom + $core_height / 2.0}]
 set sinks [$clock_net getITerms]
 set root_net $clock_net
-foreach {name y} [list clock_trunk_south [expr {$core_bottom + 0.5}] \
-        clock_trunk_middle [expr {($core_bottom + $root_y) / 2.0}] clock_root $root_y] {
+foreach {name y} [list clock_trunk [expr {$core_bottom + 0.5}] clock_root $root_y] {
     set root_net [make_buffer $name BUFx24_ASAP7_75t_$clock_vt $trunk_x $y $root_net]
 }
 foreach iterm $sinks {
@@ -121,9 +125,9 @@ foreach iterm $sinks {
 puts [format "Trunk from the clk pin at x %.1f um to the root at y %.1f um" $trunk_x $root_y]
 
 # Split every clock gate but the configuration gate into one gate for each
-# cluster of at most 20 registers, each placed at its cluster. A gate then
-# drives its registers with no buffer behind it, and is sized for that load
-# as an ICGx4. The copies share the enable and test enable.
+# cluster of at most 16 registers within 30 um, each placed at its cluster.
+# A gate then drives its registers with no buffer behind it. The copies share
+# the enable and test enable.
 set gate_master [$db findMaster ICGx4_ASAP7_75t_$clock_vt]
 set gates_before 0
 set gates_after 0
@@ -134,7 +138,7 @@ foreach inst [$block getInsts] {
     lassign [net_sinks $gated_net] registers gates
     if {![llength $registers]} continue
     set part 0
-    foreach cluster [bisect $registers $cluster_size] {
+    foreach cluster [bisect $registers $cluster_size $cluster_span] {
         lassign [centroid $cluster] x y
         if {$part == 0} {
             set gate $inst
@@ -159,11 +163,11 @@ foreach inst [$block getInsts] {
 puts "Split $gates_before clock gates into $gates_after, each driving at most $cluster_size registers"
 
 # Give the registers of the configuration gate and the ungated registers
-# leaf buffers in clusters of at most 20, in place of a gate stage
+# leaf buffers in the same clusters, in place of a gate stage
 set leaves 0
 foreach net [list [[[$block findInst $config_gate] findITerm GCLK] getNet] $root_net] {
     lassign [net_sinks $net] registers gates
-    foreach cluster [bisect $registers $cluster_size] {
+    foreach cluster [bisect $registers $cluster_size $cluster_span] {
         lassign [centroid $cluster] x y
         reconnect $cluster [make_buffer clock_leaf_$leaves BUFx4f_ASAP7_75t_$clock_vt $x $y $net]
         incr leaves
@@ -184,11 +188,12 @@ proc tiles {items columns rows} {
     dict values $found
 }
 
-# Buffer the gates and leaves in groups of at most 12, by tiles of 25 by 40 um
+# Buffer the gates and leaves in groups of at most 12 within 40 um, by tiles
+# of 26 by 41 um
 lassign [net_sinks $root_net] registers gates
 set groups 0
 foreach tile [tiles [concat $registers $gates] 8 8] {
-    foreach group [bisect $tile $tile_sinks] {
+    foreach group [bisect $tile $tile_sinks $group_span] {
         lassign [centroid $group] x y
         reconnect $group [make_buffer clock_group_$groups BUFx12f_ASAP7_75t_$clock_vt $x $y $root_net]
         incr groups
@@ -219,11 +224,12 @@ proc inside {item region} {
     expr {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1}
 }
 set tree_levels [list halves BUFx24_ASAP7_75t_$clock_vt quarters BUFx24_ASAP7_75t_$clock_vt \
-    quarters BUFx16f_ASAP7_75t_$clock_vt]
+    quarters BUFx24_ASAP7_75t_$clock_vt]
 proc branch {net region depth items} {
-    global tree_levels branches
+    global tree_levels branches last_branches
     if {$depth == [llength $tree_levels] / 2} {
         reconnect $items $net
+        lappend last_branches [list $net $region]
         return
     }
     lassign [lrange $tree_levels [expr {2 * $depth}] [expr {2 * $depth + 1}]] cut master
@@ -243,6 +249,7 @@ proc branch {net region depth items} {
     }
 }
 set branches {}
+set last_branches {}
 lassign [net_sinks $root_net] registers gates
 set epsilon 0.001
 branch $root_net [list $core_left $core_bottom [expr {$core_left + $core_width + $epsilon}] \
@@ -256,30 +263,66 @@ detailed_placement
 # the propagated clock
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 sta::worst_slack -max
 
-# Arrival of a rising clk edge at a pin at the slow corner, midway between
-# early and late, in ps
-proc slow_arrival {pin} {
-    set vertex [lindex [[get_pins $pin] vertices] 0]
-    set times {}
-    foreach side {min max} {
-        set paths [$vertex path_iterator rise $side]
-        while {[$paths has_next]} {
-            set path [$paths next]
-            if {[regexp {^\S+ slow \S+ (clk|cfg_clk) \^ } [$path tag]]} {
-                lappend times [expr {[$path arrival] * 1e12}]
-            }
-        }
-        $paths finish
-    }
-    if {![llength $times]} {
-        return ""
-    }
-    expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}
+proc refresh_timing {} {
+    detailed_placement
+    estimate_parasitics -placement
+    sta::worst_slack -max
 }
+
+# Worst slew in ps at the sink pins of a clock cell's output net
+proc output_slew {inst} {
+    set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+    set worst 0.0
+    foreach iterm [[[$inst findITerm $output] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    return $worst
+}
+
+# Size the gates, leaves, groups and branches up the ladder of their kind
+# until the slew at every sink is inside the target at the slow corner.
+# Sign-off limits clock slew to 60 ps at the typical corner. Where the cell
+# sets the edge the typical slew is 0.69 times the slow one (library tables),
+# and where the wire does up to 0.96 times (second layout, sign-off against
+# the flow's extraction), so 55 ps here keeps every pin inside 60 ps typical.
+set slew_target 55.0
+set ladders [list \
+    gate [list ICGx4_ASAP7_75t_$clock_vt ICGx5_ASAP7_75t_$clock_vt] \
+    leaf [list BUFx4f_ASAP7_75t_$clock_vt BUFx6f_ASAP7_75t_$clock_vt BUFx8_ASAP7_75t_$clock_vt BUFx12f_ASAP7_75t_$clock_vt] \
+    group [list BUFx12f_ASAP7_75t_$clock_vt BUFx16f_ASAP7_75t_$clock_vt BUFx24_ASAP7_75t_$clock_vt]]
+proc size_clock_cells {} {
+    global block db ladders slew_target
+    foreach round {1 2 3} {
+        refresh_timing
+        set upsized 0
+        set over 0
+        foreach inst [$block getInsts] {
+            set level [clock_level $inst]
+            if {![dict exists $ladders $level]} continue
+            if {[output_slew $inst] <= $slew_target} continue
+            set ladder [dict get $ladders $level]
+            set step [lsearch $ladder [[$inst getMaster] getName]]
+            if {$step < 0 || $step == [llength $ladder] - 1} {
+                puts [format "  %-40s %s, slew %.1f ps at its largest size" [$inst getName] \
+                    [[$inst getMaster] getName] [output_slew $inst]]
+                incr over
+                continue
+            }
+            $inst swapMaster [$db findMaster [lindex $ladder [expr {$step + 1}]]]
+            incr upsized
+        }
+        puts "Slew sizing round $round: upsized $upsized clock cells, $over at their largest size over $slew_target ps"
+        if {!$upsized} break
+    }
+}
+size_clock_cells
 
 # Latest arrival at the registers below a gate or a leaf buffer
 proc latest_below {inst} {
@@ -300,132 +343,110 @@ proc latest_below {inst} {
     return $latest
 }
 
-# The gates and leaf buffers that the upper tree drives, with the latest
-# register arrival below each
+# The gates and leaf buffers of clk that the groups drive, with the latest
+# register arrival below each. The configuration gate feeds cfg_clk, which
+# has a limit of its own, so it is neither padded nor counted.
 proc upper_sinks {} {
-    global block
+    global block config_gate
     set found {}
     foreach inst [$block getInsts] {
-        if {![string match clock_group_* [$inst getName]]} continue
+        if {[clock_level $inst] ne "group"} continue
         foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-            if {[$iterm isOutputSignal]} continue
+            if {[$iterm isOutputSignal] || [[$iterm getInst] getName] eq $config_gate} continue
             lappend found [list $iterm [latest_below [$iterm getInst]]]
         }
     }
     return $found
 }
 
-# Delay the gates and leaves whose registers are clocked early, with a chain
-# of small buffers in front of each, up to the 97th percentile of the latest
-# arrivals below them. The few later ones are left as they are.
-set pad_master BUFx2_ASAP7_75t_L
-set pad_delay 20.0
-set pads 0
-set goal ""
-foreach round {1 2} {
-    set upper [upper_sinks]
-    set times [lsort -real [lmap entry $upper {lindex $entry 1}]]
-    if {$goal eq ""} {
-        set goal [lindex $times [expr {int(0.97 * ([llength $times] - 1))}]]
+# The delay buffers in front of a gate or leaf, nearest first
+proc pads_above {iterm} {
+    set found {}
+    set net [$iterm getNet]
+    while {1} {
+        set driver [[$net getFirstOutput] getInst]
+        if {[clock_level $driver] ne "pad"} break
+        lappend found $driver
+        set net [[$driver findITerm A] getNet]
     }
-    set padded 0
+    return $found
+}
+
+# Add a delay buffer in front of a gate or leaf, or take the nearest away
+proc add_pad {iterm} {
+    global pad_master pads
+    lassign [place_of $iterm] x y
+    set net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect [make_buffer clock_pad_$pads $pad_master $x $y $net]
+    incr pads
+}
+proc remove_pad {iterm} {
+    set pad [lindex [pads_above $iterm] 0]
+    set net [$iterm getNet]
+    set upstream [[$pad findITerm A] getNet]
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $net
+    $iterm connect $upstream
+}
+
+# Balance the gates and leaves of clk to a goal at the 95th percentile of
+# their latest register arrivals. Those above it get a larger cell, those
+# below it delay buffers, about 25 ps each at the slow corner. Later rounds
+# add or take away one buffer where a gate is still off by more than half of
+# that.
+set pad_master BUFx2_ASAP7_75t_L
+set pad_delay 25.0
+set pads 0
+set upper [upper_sinks]
+set times [lsort -real [lmap entry $upper {lindex $entry 1}]]
+set goal [lindex $times [expr {int(0.95 * ([llength $times] - 1))}]]
+puts [format "Registers below %d gates and leaves from %.1f to %.1f ps at the slow corner, goal %.1f ps" \
+    [llength $times] [lindex $times 0] [lindex $times end] $goal]
+set faster 0
+foreach entry $upper {
+    lassign $entry iterm time
+    if {$time <= $goal + 3.0} continue
+    set inst [$iterm getInst]
+    set ladder [dict get $ladders [clock_level $inst]]
+    set step [lsearch $ladder [[$inst getMaster] getName]]
+    if {$step >= 0 && $step < [llength $ladder] - 1} {
+        $inst swapMaster [$db findMaster [lindex $ladder [expr {$step + 1}]]]
+        incr faster
+    }
+}
+puts "Upsized $faster late gates and leaves"
+foreach entry $upper {
+    lassign $entry iterm time
+    set count [expr {int(($goal - $time) / $pad_delay + 0.5)}]
+    for {set step 0} {$step < $count} {incr step} {
+        add_pad $iterm
+    }
+}
+refresh_timing
+foreach round {1 2} {
+    set added 0
+    set removed 0
+    set upper [upper_sinks]
     foreach entry $upper {
         lassign $entry iterm time
-        set count [expr {int(($goal - $time) / $pad_delay + 0.3)}]
-        if {$count < 1} continue
-        lassign [place_of $iterm] x y
-        set net [$iterm getNet]
-        $iterm disconnect
-        for {set step 0} {$step < $count} {incr step} {
-            set net [make_buffer clock_pad_$pads $pad_master $x $y $net]
-            incr pads
+        if {$time > $goal + $pad_delay / 2.0 && [llength [pads_above $iterm]]} {
+            remove_pad $iterm
+            incr removed
+        } elseif {$time < $goal - $pad_delay / 2.0} {
+            add_pad $iterm
+            incr added
         }
-        $iterm connect $net
-        incr padded
     }
-    puts [format "Round %d: registers below %d gates and leaves from %.1f to %.1f ps at the slow corner, goal %.1f ps, delayed %d" \
-        $round [llength $times] [lindex $times 0] [lindex $times end] $goal $padded]
-    detailed_placement
-    estimate_parasitics -placement
-    sta::worst_slack -max
+    set times [lsort -real [lmap entry $upper {lindex $entry 1}]]
+    puts [format "Round %d: registers below the gates and leaves from %.1f to %.1f ps, %d delay buffers added, %d removed" \
+        $round [lindex $times 0] [lindex $times end] $added $removed]
+    refresh_timing
 }
-puts "Inserted $pads delay buffers in the upper tree"
+puts "Inserted $pads delay buffers below the groups"
 
-# Mean slow-corner arrival at the registers that drive a macro and take its outputs
-proc neighbour_arrival {inst} {
-    set name [$inst getName]
-    set inputs {}
-    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
-        if {[get_property $pin lib_pin_name] ni {clk rclk wclk}} {
-            lappend inputs $pin
-        }
-    }
-    set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
-    set registers [concat [get_fanin -to $inputs -startpoints_only -only_cells -flat] \
-        [get_fanout -from $outputs -endpoints_only -only_cells -flat]]
-    set times {}
-    foreach register [lsort -unique $registers] {
-        set clock_pin [get_pins -quiet [get_full_name $register]/CLK]
-        if {![llength $clock_pin]} continue
-        set time [slow_arrival $clock_pin]
-        if {$time ne ""} {
-            lappend times $time
-        }
-    }
-    expr {[tcl::mathop::+ {*}$times] / double([llength $times])}
-}
-
-# Collect the ungated nets of the tree, with the arrival at their driver
-proc ungated_taps {} {
-    global block
-    set taps {}
-    foreach inst [$block getInsts] {
-        if {![regexp {^clock_(root|branch|group|leaf|pad)} [$inst getName]]} continue
-        set upstream $inst
-        set gated 0
-        while {$upstream ne "NULL" && [$upstream getName] ne "clock_root"} {
-            if {[string match ICG* [[$upstream getMaster] getName]]} {
-                set gated 1
-                break
-            }
-            set upstream [[[[$upstream findITerm A] getNet] getFirstOutput] getInst]
-        }
-        if {$gated} continue
-        set box [$inst getBBox]
-        lappend taps [list [[$inst findITerm Y] getNet] [slow_arrival "[$inst getName]/Y"] \
-            [microns [$box xMin]] [microns [$box yMin]]]
-    }
-    return $taps
-}
-
-# Pick the latest tap within reach that the macro buffer, with the error
-# seen so far, does not carry past the target, and the number of delay
-# buffers that make up the rest
-proc best_tap {taps target x y correction {reach 80.0}} {
-    global buffer_delay pad_delay
-    set best ""
-    set best_cost 1e9
-    foreach tap $taps {
-        lassign $tap net time tap_x tap_y
-        if {$time eq ""} continue
-        set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-        if {$distance > $reach} continue
-        set short [expr {$target - ($time + $buffer_delay + 0.1 * $distance + $correction)}]
-        if {$short < -5.0 && $reach < 1000.0} continue
-        set count [expr {int($short / $pad_delay + 0.5)}]
-        set cost [expr {abs($short - $count * $pad_delay) + 0.05 * $distance + 2.0 * $count}]
-        if {$cost < $best_cost} {
-            set best_cost $cost
-            set best [list $net [expr {max(0, $count)}] [expr {$target - $short + max(0, $count) * $pad_delay}]]
-        }
-    }
-    if {$best eq "" && $reach < 1000.0} {
-        return [best_tap $taps $target $x $y $correction 1e6]
-    }
-    return $best
-}
-
-# Drive a macro buffer from a tap through a number of delay buffers
+# Drive a macro buffer from a branch net through a number of delay buffers,
+# replacing the ones it had
 proc hang {buffer tap count x y} {
     global pad_master macro_pads
     set input [$buffer findITerm A]
@@ -446,76 +467,112 @@ proc hang {buffer tap count x y} {
     $input connect $net
 }
 
-# Hang each macro clock pin back on the register tree through a buffer of
-# its own beside the pin, tapped where the pin lands about 20 ps ahead of
-# the registers the macro exchanges data with. That gives the macro inputs
-# hold margin within the 35 ps allowed. Two more passes correct each choice
-# by the error of the one before. With a lead of 15 ps, the extracted
-# layout put the pins from 27 ps early to 9 ps late.
-set macro_lead 20.0
-set buffer_delay 25.0
+# The last H tree branch whose region holds a place, or the nearest one
+proc branch_at {x y} {
+    global last_branches
+    set best ""
+    set best_distance 1e9
+    foreach entry $last_branches {
+        lassign $entry net region
+        lassign $region x0 y0 x1 y1
+        set distance [expr {abs(($x0 + $x1) / 2.0 - $x) + abs(($y0 + $y1) / 2.0 - $y)}]
+        if {[inside [list $x $y] $region]} {
+            return $net
+        }
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# Take each macro clock pin into the tree as a sink of the last H tree level,
+# through a buffer beside the pin and delay buffers that bring it the planned
+# lead ahead of the registers it exchanges data with. The lead and its
+# derivation are in the plan's clock section.
+set macro_lead 17.0
 set macro_pads 0
 set macro_buffer [$db findMaster BUFx4f_ASAP7_75t_$clock_vt]
-set taps [ungated_taps]
-puts "Found [llength $taps] ungated clock nets to tap"
 set hung {}
 set index 0
 foreach iterm $macro_pins {
     set inst [$iterm getInst]
-    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
-    set target [expr {[neighbour_arrival $inst] - $macro_lead}]
     lassign [place_of $iterm] pin_x pin_y
     set buffer_x [expr {$pin_x + ([$inst getOrient] eq "MY" ? 1.5 : -1.5)}]
     set buffer [odb::dbInst_create $block $macro_buffer clock_macro_$index]
     $buffer setLocation [expr {round($buffer_x * $dbu)}] [expr {round($pin_y * $dbu)}]
     $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block clock_macro_$index]
+    set output [odb::dbNet_create $block clock_macro_${index}_net]
     $output setSigType CLOCK
     [$buffer findITerm Y] connect $output
     $iterm connect $output
-    lassign [best_tap $taps $target $buffer_x $pin_y 0.0] tap count predicted
-    hang $buffer $tap $count $buffer_x $pin_y
-    lappend hung [list $pin_name $target $buffer $buffer_x $pin_y $predicted 0.0]
+    hang $buffer [branch_at $buffer_x $pin_y] 0 $buffer_x $pin_y
+    lappend hung [list $iterm $buffer $buffer_x $pin_y 0]
     incr index
 }
-foreach round {2 3} {
-    detailed_placement
-    estimate_parasitics -placement
-    sta::worst_slack -max
+foreach round {1 2 3} {
+    refresh_timing
     set next {}
+    set worst 0.0
     foreach entry $hung {
-        lassign $entry pin_name target buffer x y predicted correction
-        set correction [expr {$correction + [slow_arrival $pin_name] - $predicted}]
-        lassign [best_tap $taps $target $x $y $correction] tap count predicted
-        hang $buffer $tap $count $x $y
-        lappend next [list $pin_name $target $buffer $x $y $predicted $correction]
+        lassign $entry iterm buffer x y count
+        set inst [$iterm getInst]
+        set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+        set error [expr {[neighbour_arrival $inst slow] - $macro_lead - [slow_arrival $pin_name]}]
+        set worst [expr {max($worst, abs($error))}]
+        set count [expr {max(0, $count + int(round($error / $pad_delay)))}]
+        hang $buffer [branch_at $x $y] $count $x $y
+        lappend next [list $iterm $buffer $x $y $count]
     }
     set hung $next
+    puts [format "Macro round %d: worst error %.1f ps against the planned lead" $round $worst]
 }
-detailed_placement
-estimate_parasitics -placement
-sta::worst_slack -max
+refresh_timing
 foreach entry $hung {
-    lassign $entry pin_name target
-    puts [format "  %-56s target %6.1f  arrival %6.1f ps at the slow corner" $pin_name $target [slow_arrival $pin_name]]
+    lassign $entry iterm buffer x y count
+    set inst [$iterm getInst]
+    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+    puts [format "  %-56s %d delay buffers, %6.1f ps ahead of its registers at the slow corner" $pin_name $count \
+        [expr {[neighbour_arrival $inst slow] - [slow_arrival $pin_name]}]]
 }
-puts "Hung [llength $hung] macro clock pins with $macro_pads delay buffers"
+puts "Took [llength $hung] macro clock pins into the tree with $macro_pads delay buffers"
 
+report_clock_levels slow
+report_clock_levels fast
 report_clock_skew -setup -scenes slow
 report_clock_skew -hold -scenes fast
 report_stage_timing "Timing after the clock tree"
 
 # Repair the slew and load of the enables that the split gates share, then
 # setup at the slow corner, then hold at both corners with the HB delay
-# cells allowed
-repair_design
+# cells allowed. The tree's cells then get their own size back, since a
+# resized gate moves its registers' clock. dont_touch would stop repair from
+# buffering the gates' enables.
+set clock_masters {}
+foreach inst [$block getInsts] {
+    if {[clock_level $inst] ne ""} {
+        dict set clock_masters [$inst getName] [$inst getMaster]
+    }
+}
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 allow_hold_cells
 repair_timing -hold -hold_margin 5 -verbose
+set restored 0
+dict for {name master} $clock_masters {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getMaster] ne $master} {
+        $inst swapMaster $master
+        incr restored
+    }
+}
+puts "Restored the size of $restored clock tree cells after repair"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_stage_timing "Timing after repair"
 report_design_area
+report_clock_levels slow
 
 save_stage cts

@@ -28,36 +28,15 @@ foreach net [$block getNets] {
 # Follow every edit with the guides
 global_route -start_incremental
 
-# Move each macro clock pin that lands late, or more than 30 ps early, against
-# the registers it exchanges data with to the tap of the register tree that
-# brings it nearest 17 ps early. The clock tree stage aims there too, but
-# its placement estimates missed by up to 20 ps once routed.
-source flow/clock_arrival.tcl
-set macro_goal -17.0
-set macro_reach 60.0
-set dbu [$block getDbUnitsPerMicron]
-set taps {}
+# Give a macro clock pin one delay buffer more or less where the routed
+# layout moved it out of its window (at most 30 ps early, at least 3 ps)
+source flow/clock_lib.tcl
+set retuned 0
 foreach inst [$block getInsts] {
-    if {![regexp {^clock_(root|branch|group|leaf|pad)} [$inst getName]]} continue
-    set gated 0
-    set upstream $inst
-    while {$upstream ne "NULL" && [$upstream getName] ne "clock_root"} {
-        if {[string match ICG* [[$upstream getMaster] getName]]} {
-            set gated 1
-            break
-        }
-        set upstream [[[[$upstream findITerm A] getNet] getFirstOutput] getInst]
-    }
-    if {$gated} continue
-    set box [$inst getBBox]
-    lappend taps [list [[$inst findITerm Y] getNet] [slow_arrival "[$inst getName]/Y"] \
-        [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-}
-set moved 0
-foreach inst [$block getInsts] {
-    if {![string match clock_macro_* [$inst getName]] || [string match clock_macro_pad_* [$inst getName]]} continue
+    if {[clock_level $inst] ne "macro"} continue
+    set output [[$inst findITerm Y] getNet]
     set macro_pin ""
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    foreach iterm [$output getITerms] {
         if {[[[$iterm getInst] getMaster] isBlock]} {
             set macro_pin $iterm
         }
@@ -65,92 +44,47 @@ foreach inst [$block getInsts] {
     if {$macro_pin eq ""} continue
     set macro [$macro_pin getInst]
     set pin_name "[$macro getName]/[[$macro_pin getMTerm] getName]"
-    set arrival [slow_arrival $pin_name]
-    set offset [expr {$arrival - [neighbour_arrival $macro]}]
-    if {$offset <= -3.0 && $offset >= -30.0} {
-        puts [format "  %-56s offset %6.1f ps at the slow corner, kept" $pin_name $offset]
-        continue
-    }
-
-    # Find the tap above the buffer and its delay pads
-    set first $inst
-    while {[string match clock_macro_pad_* [[[[[$first findITerm A] getNet] getFirstOutput] getInst] getName]]} {
-        set first [[[[$first findITerm A] getNet] getFirstOutput] getInst]
-    }
-    set tap_net [[$first findITerm A] getNet]
-    set tap_driver [[$tap_net getFirstOutput] getInst]
-    set tap_time [slow_arrival "[$tap_driver getName]/Y"]
-    set box [$first getBBox]
-    set x [expr {[$box xMin] / double($dbu)}]
-    set y [expr {[$box yMin] / double($dbu)}]
-    set box [$tap_driver getBBox]
-    set reach_now [expr {abs([$box xMin] / double($dbu) - $x) + abs([$box yMin] / double($dbu) - $y)}]
-
-    # Take the tap whose arrival moves the pin nearest the goal
-    set best ""
-    set best_error [expr {abs($offset - $macro_goal)}]
-    foreach tap $taps {
-        lassign $tap net time tap_x tap_y
-        if {$time eq "" || $net eq $tap_net} continue
-        set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-        if {$distance > $macro_reach} continue
-        set predicted [expr {$offset + $time - $tap_time + 0.1 * ($distance - $reach_now)}]
-        if {$predicted > -5.0 || $predicted < -30.0} continue
-        set error [expr {abs($predicted - $macro_goal)}]
-        if {$error < $best_error} {
-            set best $net
-            set best_error $error
-        }
-    }
-    puts [format "  %-56s offset %6.1f ps at the slow corner%s" $pin_name $offset \
-        [expr {$best eq "" ? ", no better tap" : [format ", moved to %s (expected %.1f ps off the goal)" [$best getName] $best_error]}]]
-    if {$best ne ""} {
-        set input [$first findITerm A]
+    set offset [expr {[slow_arrival $pin_name] - [neighbour_arrival $macro slow]}]
+    set input [$inst findITerm A]
+    set feed [$input getNet]
+    set feeder [[$feed getFirstOutput] getInst]
+    if {$offset > -3.0 && [clock_level $feeder] eq "macro_pad"} {
         $input disconnect
-        $input connect $best
-        incr moved
-    }
-}
-puts "Moved $moved macro clock pins to other taps"
-
-# Upsize the last stage of the clock tree where its registers see slow edges.
-# Sign-off limits clock slew to 60 ps at the typical corner. On the first
-# routed layout the pins over that limit were those over about 72 ps here at
-# the slow corner, all below 13 leaf buffers and clock gates.
-set upsized 0
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[regexp {^ICGx4_ASAP7_75t_(\w+)$} $master -> vt]} {
-        set output GCLK
-        set bigger ICGx5_ASAP7_75t_$vt
-    } elseif {[regexp {^BUFx4f_ASAP7_75t_(\w+)$} $master -> vt] && [string match clock_leaf_* [$inst getName]]} {
-        set output Y
-        set bigger BUFx12f_ASAP7_75t_$vt
+        $input connect [[$feeder findITerm A] getNet]
+        odb::dbInst_destroy $feeder
+        odb::dbNet_destroy $feed
+        puts [format "  %-56s %6.1f ps at the slow corner, one delay buffer removed" $pin_name $offset]
+        incr retuned
+    } elseif {$offset < -30.0} {
+        set box [$inst getBBox]
+        set pad [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] [$inst getName]_eco_pad]
+        $pad setLocation [$box xMin] [$box yMin]
+        $pad setPlacementStatus PLACED
+        set net [odb::dbNet_create $block [$inst getName]_eco_pad_net]
+        $net setSigType CLOCK
+        $input disconnect
+        [$pad findITerm A] connect $feed
+        [$pad findITerm Y] connect $net
+        $input connect $net
+        puts [format "  %-56s %6.1f ps at the slow corner, one delay buffer added" $pin_name $offset]
+        incr retuned
     } else {
-        continue
-    }
-    set worst 0.0
-    foreach iterm [[[$inst findITerm $output] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
-        set worst [expr {max($worst, $slew)}]
-    }
-    if {$worst > 72.0} {
-        replace_cell [$inst getName] $bigger
-        puts [format "  %-40s %s to %s, clock slew %.1f ps at the slow corner" [$inst getName] $master $bigger $worst]
-        incr upsized
+        puts [format "  %-56s %6.1f ps at the slow corner, kept" $pin_name $offset]
     }
 }
-puts "Upsized $upsized clock drivers"
+puts "Retuned $retuned macro clock pins"
 
-# Repair setup at the slow corner, then hold at both with the HB delay cells
-# allowed. The guides follow each edit.
+# Repair slew and load on the routed parasitics, then setup at the slow
+# corner, then hold at both with the HB delay cells allowed. The hold margin
+# covers what routing the new cells costs. No clock cell is resized here.
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 2 -repair_tns 100 -verbose
 allow_hold_cells
-repair_timing -hold -hold_margin 3 -verbose
+repair_timing -hold -hold_margin 4 -verbose
 
 # Lock the cells that kept their master, so that only new and resized ones
-# move when the rows are legalized
+# move when the rows are legalized. New cells keep a site clear on each
+# side, so that no neighbour's pin loses its access point.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -160,7 +94,9 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+set_placement_padding -global -left 1 -right 1
 detailed_placement
+set_placement_padding -global -left 0 -right 0
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
@@ -200,8 +136,45 @@ foreach net [$block getNets] {
 }
 puts "Signal nets without wires before routing: $unrouted"
 
-# Route the changed nets again
-detailed_route -output_drc $flow_dir/reports/eco_drc.rpt -drc_report_iter_step 10 -verbose 1
+# Route the changed nets again. Where the router finds a pin without an
+# access point (DRT-1231), remove the wires of every net on that pin's cell
+# and route again, up to three times.
+proc route_eco {} {
+    global flow_dir block
+    foreach attempt {1 2 3} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $flow_dir/reports/eco_drc.rpt -drc_report_iter_step 10 -verbose 1} message]
+        set output [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+        if {![llength $pins]} {
+            error "ECO routing failed: $message"
+        }
+        set cleared 0
+        foreach {match pin} $pins {
+            set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ {}} $inst_name]]
+            }
+            if {$inst eq "NULL"} {
+                error "ECO routing failed on $pin, which names no instance"
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getWire] ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                    odb::dbWire_destroy [$net getWire]
+                    incr cleared
+                }
+            }
+        }
+        puts "Attempt $attempt: [expr {[llength $pins] / 2}] pins without access point, removed the wires of $cleared nets"
+    }
+    error "ECO routing failed three times on pins without access point"
+}
+route_eco
 puts "Router violations: [drt::detailed_route_num_drvs]"
 
 # Save before measuring, since extraction drops the router's patches

@@ -3,18 +3,8 @@
 source flow/backend_load.tcl
 open_stage fill
 
-# Rename each net that shares its name with an instance, such as a clock
-# buffer and the net it drives. The SPEF reader takes that net's nodes for
-# pins of the instance and drops their parasitics (STA-1652).
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-    if {[$block findInst [$net getName]] ne "NULL"} {
-        $net rename [$net getName]_net
-        incr renamed
-    }
-}
-puts "Renamed $renamed nets that shared a name with an instance"
+# Rename each net that shares its name with an instance
+rename_instance_nets
 
 # Write the database and the DEF first, since extraction drops the router's patches
 save_stage final

@@ -21,6 +21,10 @@ proc open_stage {name} {
     global flow_dir platform_dir
     read_db $flow_dir/$name.odb
     read_sdc constraints/func.sdc
+
+    # Limit fanout in the flow alone. The timing-driven placer's buffers
+    # drove up to 115 loads over 100 um of routed wire on the second layout.
+    set_max_fanout 32 [current_design]
     source $platform_dir/setRC.tcl
     # Keep repair off the cells that synthesis may not use either
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}

@@ -1,6 +1,5 @@
 # Floorplan and scan check
 
-set floorplan_odb [expr {[info exists ::env(FLOORPLAN_ODB)] ? $::env(FLOORPLAN_ODB) : "build/flow/floorplan.odb"}]
 set placed_odb [expr {[info exists ::env(PLACED_ODB)] ? $::env(PLACED_ODB) : "build/flow/global_place.odb"}]
 set limits_file signoff/stage2_checker.limits.toml
 
@@ -82,17 +81,17 @@ if {$top_layer eq ""} {
     error "$limits_file gives no routing top_layer"
 }
 
-# Check the starting utilization
-set block [open_database $floorplan_odb]
+# Check the starting utilization of the netlist as it enters placement:
+# scan flip-flops, clock gates, taps and macros, before any repair buffer
+set block [open_database $placed_odb]
 lassign [box_microns $block [$block getCoreArea]] left bottom right top
 set core_area [expr {($right - $left) * ($top - $bottom)}]
 set utilization [expr {[instance_area $block [$block getInsts]] / $core_area}]
 judge [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
-    [format "utilization at floorplan %.2f %% of %.0f um2, target %.0f %%" \
+    [format "utilization at placement %.2f %% of %.0f um2, target %.0f %%" \
         [expr {100 * $utilization}] $core_area [expr {100 * $target_utilization}]]
 
 # Check the outline
-set block [open_database $placed_odb]
 set tech [[$block getDataBase] getTech]
 lassign [box_microns $block [$block getDieArea]] die_left die_bottom die_right die_top
 lassign [box_microns $block [$block getCoreArea]] left bottom right top

@@ -47,34 +47,13 @@ if {$spef_file ne ""} {
 }
 set_propagated_clock [all_clocks]
 sta::worst_slack -max
-
-# Arrival of a rising clock at a pin, in ps, midway between early and late.
-# Returns the clock name and the time, or nothing for an unclocked pin.
-proc clock_arrival {pin} {
-    set vertex [lindex [$pin vertices] 0]
-    set found {}
-    foreach side {min max} {
-        set paths [$vertex path_iterator rise $side]
-        while {[$paths has_next]} {
-            set path [$paths next]
-            if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop} [$path tag] -> clock]} continue
-            dict lappend found $clock [expr {[$path arrival] * 1e12}]
-        }
-        $paths finish
-    }
-    if {![dict size $found]} {
-        return {}
-    }
-    set clock [lindex [dict keys $found] 0]
-    set times [dict get $found $clock]
-    list $clock [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
-}
+source flow/clock_lib.tcl
 
 # Collect the register and macro clock pins by clock
 set arrivals {}
 set macro_arrivals {}
 foreach pin [all_registers -clock_pins] {
-    set result [clock_arrival $pin]
+    set result [clock_and_arrival $pin]
     if {![llength $result]} continue
     lassign $result clock time
     dict set arrivals $clock [get_full_name $pin] $time
@@ -86,7 +65,7 @@ foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
         set name "[$inst getName]/[[$iterm getMTerm] getName]"
-        set result [clock_arrival [get_pins $name]]
+        set result [clock_and_arrival [get_pins $name]]
         if {![llength $result]} {
             puts "clock_report: macro clock pin $name is not clocked"
             incr unclocked
@@ -189,6 +168,11 @@ dict for {name time} $macro_arrivals {
 say ""
 say "Offsets are the macro arrival less the mean arrival of its drivers and receivers."
 say [format "The macro offset limit (%.0f ps early, never late) binds at the slow corner only." $macro_early_limit]
+
+# Each level of the tree
+utl::teeStringBegin
+report_clock_levels
+puts $out "\n[utl::teeStringEnd]"
 close $out
 
 if {$failures} {
