@@ -41,11 +41,178 @@ write_timing_model -scene $corner -library_name stage2_checker_$corner $model.ne
 set source [open $model.new]
 set text [read $source]
 close $source
+file delete $model.new
+
+# write_timing_model ignores every set_timing_derate, so its arcs come out at
+# nominal delay. Each arc is therefore timed in the flat block with the SDC's
+# derates and without them, and moved by the difference.
+
+# List the ports that have arcs
+set input_ports {}
+set output_ports {}
+foreach line [split $text "\n"] {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} continue
+    if {[regexp {^\s*timing_type\s*:\s*(setup_rising|hold_rising);} $line]} {
+        dict set input_ports $pin 1
+    } elseif {[regexp {^\s*timing_type\s*:\s*rising_edge;} $line]} {
+        dict set output_ports $pin 1
+    }
+}
+set input_ports [dict keys $input_ports]
+set output_ports [dict keys $output_ports]
+puts "Timing [llength $input_ports] inputs and [llength $output_ports] outputs of the model in the flat block"
+
+# Launch and capture the ports at clk with no external delay, as the model
+# does. The SDC's delays count from a register's clock pin, whose arrival is
+# derated too.
+unset_input_delay [get_ports $input_ports]
+set_input_delay 0 -clock clk [get_ports $input_ports]
+unset_output_delay [get_ports $output_ports]
+set_output_delay 0 -clock clk [get_ports $output_ports]
+
+# Find the worst setup and hold requirement of an input, by edge
+proc input_figures {port} {
+    set figures {}
+    foreach edge {rise fall} {
+        set ends [find_timing_paths -${edge}_from [get_ports $port] -path_delay min_max \
+            -group_path_count 1 -endpoint_path_count 1 -scenes $::corner]
+        foreach path_end $ends {
+            set side [$path_end min_max]
+            set data [expr {[$path_end data_arrival_time] * 1e12}]
+            set clock [expr {[$path_end target_clk_delay] * 1e12}]
+            set margin [expr {[$path_end margin] * 1e12}]
+            set value [expr {$side eq "max" ? $data - $clock + $margin : $clock - $data + $margin}]
+            if {![dict exists $figures "$side $edge"] || $value > [dict get $figures "$side $edge"]} {
+                dict set figures "$side $edge" $value
+            }
+        }
+    }
+    return $figures
+}
+
+# Find the latest arrival at every output, by edge
+proc output_figures {ports} {
+    set figures {}
+    foreach edge {rise fall} {
+        set ends [find_timing_paths -${edge}_to [get_ports $ports] -path_delay max \
+            -group_path_count [llength $ports] -endpoint_path_count 1 -scenes $::corner]
+        foreach path_end $ends {
+            set port [get_full_name [$path_end pin]]
+            set value [expr {[$path_end data_arrival_time] * 1e12}]
+            if {![dict exists $figures "$port $edge"] || $value > [dict get $figures "$port $edge"]} {
+                dict set figures "$port $edge" $value
+            }
+        }
+    }
+    return $figures
+}
+
+# Find the clock's earliest and latest arrival at the registers, by source edge
+proc insertion_figures {} {
+    set figures {}
+    set clock [sta::find_clock clk]
+    foreach pin [all_registers -clock_pins] {
+        set vertex [lindex [$pin vertices] 0]
+        foreach edge {rise fall} {
+            foreach side {min max} {
+                set paths [$vertex path_iterator $edge $side]
+                while {[$paths has_next]} {
+                    set path [$paths next]
+                    if {![regexp {^\S+ \S+ \S+ clk ([v^]) \(clock prop} [$path tag] -> mark]} continue
+                    set source_edge [expr {$mark eq "^" ? "rise" : "fall"}]
+                    set time [expr {([$path arrival] - [$clock time $source_edge]) * 1e12}]
+                    set key "$side $source_edge"
+                    if {![dict exists $figures $key]} {
+                        dict set figures $key $time
+                    } else {
+                        dict set figures $key [tcl::mathfunc::$side [dict get $figures $key] $time]
+                    }
+                }
+                $paths finish
+            }
+        }
+    }
+    return $figures
+}
+
+# Time every arc with the derates, then without
+set start [clock seconds]
+foreach setting {derated nominal} {
+    if {$setting eq "nominal"} {
+        unset_timing_derate
+    }
+    set count 0
+    foreach port $input_ports {
+        dict for {key value} [input_figures $port] {
+            dict set figures $setting "$port $key" $value
+        }
+        if {[incr count] % 100 == 0} {
+            puts "  $setting: $count of [llength $input_ports] inputs, [expr {[clock seconds] - $start}] s"
+        }
+    }
+    dict for {key value} [output_figures $output_ports] {
+        lassign $key port edge
+        dict set figures $setting "$port out $edge" $value
+    }
+    dict for {key value} [insertion_figures] {
+        dict set figures $setting "clk $key" $value
+    }
+    puts "  $setting: all arcs timed, [expr {[clock seconds] - $start}] s"
+}
+
+# Move each constraint arc by its derate gap. Delay arcs are scaled by the
+# derated to nominal ratio instead, because the output stage, whose delay
+# grows with load, is derated like the rest of the path.
+set lines {}
+set pin ""
+set type ""
+set table ""
+set shifts {}
+foreach line [split $text "\n"] {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+        set type ""
+    } elseif {[regexp {^\s*timing_type\s*:\s*(\S+);} $line -> type]} {
+    } elseif {[regexp {^\s*(rise_constraint|fall_constraint|cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
+    } elseif {[regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> before values after] && $table ni {rise_transition fall_transition}} {
+        set edge [expr {$table in {rise_constraint cell_rise} ? "rise" : "fall"}]
+        switch -- $type {
+            setup_rising { set key "$pin max $edge" }
+            hold_rising { set key "$pin min $edge" }
+            rising_edge { set key "$pin out $edge" }
+            min_clock_tree_path { set key "clk min $edge" }
+            max_clock_tree_path { set key "clk max $edge" }
+            default { error "$pin: no derate known for a $type arc" }
+        }
+        if {![dict exists $figures derated $key] || ![dict exists $figures nominal $key]} {
+            error "$pin: the flat block has no path for the $type $table arc"
+        }
+        set derated [dict get $figures derated $key]
+        set nominal [dict get $figures nominal $key]
+        set numbers {}
+        foreach value [split [string map {" " ""} $values] ,] {
+            if {![string is double -strict $value]} {
+                error "$pin: unparsed value '$value' in the $type $table arc"
+            }
+            if {$type in {setup_rising hold_rising}} {
+                lappend numbers [format %.5f [expr {$value + $derated - $nominal}]]
+            } else {
+                lappend numbers [format %.5f [expr {$value * $derated / $nominal}]]
+            }
+        }
+        set line "$before[join $numbers ,]$after"
+        dict lappend shifts $type [list [expr {$derated - $nominal}] $pin]
+    }
+    lappend lines $line
+}
+dict for {type list} $shifts {
+    lassign [lindex [lsort -real -index 0 -decreasing [lmap item $list {lreplace $item 0 0 [expr {abs([lindex $item 0])}]}]] 0] largest port
+    puts [format "  %-20s %4d tables, derates move them by up to %.1f ps (%s)" $type [llength $list] $largest $port]
+}
 set target [open $model w]
 puts $target "/* $header */"
-puts -nonewline $target $text
+puts $target "/* Arcs carry the derates of constraints/func.sdc, timed in the flat block */"
+puts -nonewline $target [join $lines "\n"]
 close $target
-file delete $model.new
 
 # Copy the extraction for this corner. The flow extracts once with one set of
 # rules, so both corners get the same parasitics.

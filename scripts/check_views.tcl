@@ -136,8 +136,8 @@ proc overlap {a b} {
     return [expr {$width > 0 && $height > 0 ? $width * $height : 0.0}]
 }
 
-# Judge a model figure against the flat block's own
-proc compare {label model flat derated} {
+# Judge a model figure against the flat block's own, derated as the SDC says
+proc compare {label model flat nominal} {
     if {$model eq "" || $flat eq ""} {
         if {$flat eq ""} {
             fail "$label: the flat block has no constrained path"
@@ -147,12 +147,12 @@ proc compare {label model flat derated} {
     set difference [expr {$model - $flat}]
     set allowed [expr {max(0.5, 0.01 * abs($flat))}]
     set verdict [expr {abs($difference) <= $allowed ? "pass" : "FAIL"}]
-    puts [format "  %-44s model %9.2f  flat %9.2f  diff %7.2f  %s   derated %9.2f  OCV %6.2f" \
-        $label $model $flat $difference $verdict $derated [expr {$derated - $flat}]]
+    puts [format "  %-44s model %9.2f  flat %9.2f  diff %7.2f  %s   nominal %9.2f  OCV %6.2f" \
+        $label $model $flat $difference $verdict $nominal [expr {$flat - $nominal}]]
     if {$verdict ne "pass"} {
         incr ::failures
     }
-    lappend ::ocv_gaps [expr {abs($derated - $flat)}]
+    lappend ::ocv_gaps [expr {abs($flat - $nominal)}]
 }
 
 # Read the model
@@ -360,7 +360,7 @@ proc flat_insertion {} {
     return $found
 }
 
-# Measure with the views SDC's derates, then without, as the model is written
+# Measure with the views SDC's derates, then without them
 set figures {}
 foreach setting {derated nominal} {
     if {$setting eq "nominal"} {
@@ -386,12 +386,12 @@ foreach setting {derated nominal} {
     }
 }
 
-# Compare each arc with the flat block at the same corner
+# Compare each arc with the derated flat block at the same corner
 proc flat_figure {key} {
-    return [list [dict get $::figures nominal $key] [dict get $::figures derated $key]]
+    return [list [dict get $::figures derated $key] [dict get $::figures nominal $key]]
 }
 set ocv_gaps {}
-puts "Comparing the $corner model with the flat block (within 1% or 0.5 ps)"
+puts "Comparing the $corner model with the flat block's derated timing (within 1% or 0.5 ps)"
 foreach port $input_ports {
     foreach side {max min} type {setup_rising hold_rising} {
         foreach edge {rise fall} {
