@@ -161,3 +161,33 @@ measured.
      - 
      - 
      - :doc:`2026-12-22-rtl-freeze`
+   * - data-slew sources on the second layout
+     - 7aff5bc
+     - sign-off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`2026-12-22-slew-sources`
+   * - CI time
+     - e8578d2
+     - global placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`2026-12-22-ci-time`
+   * - hand-off views of the second layout
+     - a511364
+     - views
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`2026-12-22-views`
