@@ -579,3 +579,107 @@ to whole sites (0.054 um) and rows (0.27 um), the core is 205.308 x 329.940 um
 these sizes as numbers. Macro, pin and supply placement follow from the core
 by query. The room beyond the synthesized area goes mainly to hold repair
 beside the macros and to the clock tree.
+
+Clock tree
+----------
+
+The tree is built by the flow's own clock stage and balanced there, so that
+no later stage resizes a clock cell. ``clk`` enters at the south edge, where
+a BUFx24 drives the trunk straight up to the root at the centre of the core.
+An H tree of BUFx24 cuts the core in two halves and each half twice in
+quarters (2, 8 and 31 buffers). Each of its last regions drives group
+buffers (BUFx12f or larger), each for up to 12 clock gates and leaf buffers
+within 40 um, and the split clock gates drive up to 16 registers within
+30 um each. Every cell of the tree is SLVT.
+
+.. list-table:: Insertion budget by level, midway between early and late
+   :header-rows: 1
+   :widths: 34 16 16 16 16
+
+   * - level
+     - SS own delay
+     - SS arrival
+     - FF own delay
+     - FF arrival
+   * - pin and trunk buffer
+     - 27
+     - 35
+     - 16
+     - 21
+   * - trunk wire and root
+     - 41
+     - 116
+     - 26
+     - 87
+   * - H tree, first level
+     - 35
+     - 166
+     - 22
+     - 124
+   * - H tree, second level
+     - 37
+     - 229
+     - 24
+     - 173
+   * - H tree, third level
+     - 27 to 38
+     - 261 to 278
+     - 18 to 24
+     - 196 to 208
+   * - group buffer
+     - 14 to 30
+     - 280 to 318
+     - 9 to 18
+     - 210 to 239
+   * - delay buffers (0 to 2)
+     - 17 to 27 each
+     - up to 343
+     - 10 to 15 each
+     - up to 252
+   * - clock gate or leaf buffer, to the registers
+     - 14 to 35
+     - 314 to 360
+     - 10 to 17
+     - 229 to 263
+
+The figures are the clock stage's own placement estimates (clock wires at M5
+resistance). The limits are 350 ps at SS to ``clk`` registers, 420 ps to
+``cfg_clk`` registers, and 80 ps of skew over every register and macro clock
+pin at SS and at FF.
+
+Gates, leaves and groups are sized in the clock stage until the slew at
+every sink is at most 55 ps at SS. Sign-off limits clock slew to 60 ps at
+the typical corner. Where the cell sets the edge, the typical slew is 0.69
+times the slow one (library tables), and where the wire does, up to 0.96
+times (the second layout's sign-off against the flow's extraction), so
+55 ps at SS keeps every pin inside 60 ps at TT.
+
+Every clock gate and leaf of ``clk`` is balanced to the 95th percentile of
+their latest register arrivals. Those later than that get the next larger
+cell, the others delay buffers (BUFx2, about 20 to 27 ps each at SS).
+
+Each macro clock pin has a BUFx4f of its own beside the pin, driven from the
+H tree's last level through delay buffers that bring it 17 ps ahead of the
+mean arrival at the registers that the macro exchanges data with. The
+window for a macro is 0 to 35 ps early at SS. The lead of 17 ps is the
+middle of the window. The macros' inputs gain that much hold margin, and
+their read paths lose that much setup time to registers whose budget is
+889 ps. On the second layout, routing moved macro pins by up to 20 ps from
+the clock stage's estimate, so the ECO moves a macro pin by one delay buffer
+where it ends later than 3 ps early or earlier than 30 ps.
+
+The skew counts the macros. With the macros 17 ps ahead of their registers
+and up to 13 ps of routing error on them, the register spread must stay
+within 80 - 17 - 13 = 50 ps. The clock stage's estimate gives 46.6 ps of
+skew at SS and 33.8 ps at FF over every register and macro pin.
+
+Hold budget
+-----------
+
+On the second layout, detailed routing took 8.8 ps of hold slack at FF from
+the global-route estimate (1.5 ps to -7.3 ps) and 29 ps of setup slack at SS.
+Hold is therefore repaired on global-route parasitics to a margin of 10 ps,
+and each input port with less than 15 ps of hold slack at FF gets a delay
+cell in place of its port buffer, at the pin, as long as its setup slack at
+SS stays above 20 ps. The ECO on the routed layout repairs what is left to
+a margin of 4 ps, with setup kept at a margin of 2 ps.

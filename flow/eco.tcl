@@ -28,15 +28,96 @@ foreach net [$block getNets] {
 # Follow every edit with the guides
 global_route -start_incremental
 
-# Give a macro clock pin one delay buffer more or less where the routed
-# layout moved it out of its window (at most 30 ps early, at least 3 ps)
+# Bring the clk gates and leaves whose registers the routed layout clocks
+# after the insertion goal back under it, by one delay buffer less or, where
+# none is left, the next larger cell, and the earliest ones up by a delay
+# buffer more. The configuration gate and its leaves keep their own limit.
 source flow/clock_lib.tcl
+set insertion_goal 342.0
+set spread_goal 62.0
+set pad_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set eco_pads 0
+set clock_ladders {
+    ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL
+    BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+    BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+    BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+}
+proc first_pad {iterm} {
+    set driver [[[$iterm getNet] getFirstOutput] getInst]
+    expr {[clock_level $driver] eq "pad" ? $driver : ""}
+}
+set sinks {}
+foreach inst [$block getInsts] {
+    if {[clock_level $inst] ne "group"} continue
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        set sink [$iterm getInst]
+        if {[$iterm isOutputSignal] || [clock_level $sink] ni {gate leaf}
+            || [$sink getName] eq "u_clock_reset.u_cfg_gate.u_icg"} continue
+        set output [expr {[clock_level $sink] eq "gate" ? "GCLK" : "Y"}]
+        set latest 0.0
+        foreach load [[[$sink findITerm $output] getNet] getITerms] {
+            if {[$load isOutputSignal]} continue
+            set time [slow_arrival "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+            if {$time ne ""} {
+                set latest [expr {max($latest, $time)}]
+            }
+        }
+        lappend sinks [list $sink [$sink findITerm [expr {$output eq "GCLK" ? "CLK" : "A"}]] $latest]
+    }
+}
+set latest [tcl::mathfunc::max {*}[lmap entry $sinks {lindex $entry 2}]]
+set ceiling [expr {min($latest, $insertion_goal)}]
+set faster 0
+set slower 0
+foreach entry $sinks {
+    lassign $entry sink input time
+    if {$time > $ceiling} {
+        set pad [first_pad $input]
+        if {$pad ne ""} {
+            set net [$input getNet]
+            $input disconnect
+            $input connect [[$pad findITerm A] getNet]
+            odb::dbInst_destroy $pad
+            odb::dbNet_destroy $net
+            incr faster
+        } elseif {[dict exists $clock_ladders [[$sink getMaster] getName]]} {
+            $sink swapMaster [[ord::get_db] findMaster [dict get $clock_ladders [[$sink getMaster] getName]]]
+            incr faster
+        }
+    } elseif {$time < $ceiling - $spread_goal} {
+        set box [$sink getBBox]
+        set pad [odb::dbInst_create $block $pad_master clock_pad_eco_$eco_pads]
+        $pad setLocation [$box xMin] [$box yMin]
+        $pad setPlacementStatus PLACED
+        set net [odb::dbNet_create $block clock_pad_eco_${eco_pads}_net]
+        $net setSigType CLOCK
+        set feed [$input getNet]
+        $input disconnect
+        [$pad findITerm A] connect $feed
+        [$pad findITerm Y] connect $net
+        $input connect $net
+        incr eco_pads
+        incr slower
+    }
+}
+puts [format "Registers below %d clk gates and leaves up to %.1f ps at the slow corner: %d made faster, %d delayed" \
+    [llength $sinks] $latest $faster $slower]
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner $flow_dir/route_extract.spef
+}
+
+# Move each macro clock pin that the routed layout put outside its window
+# (at most 30 ps early, at least 3 ps) back to 17 ps early, by adding or
+# taking away delay buffers in front of its own buffer, about 22 ps each
+set macro_goal -17.0
+set pad_delay 22.0
 set retuned 0
 foreach inst [$block getInsts] {
     if {[clock_level $inst] ne "macro"} continue
-    set output [[$inst findITerm Y] getNet]
     set macro_pin ""
-    foreach iterm [$output getITerms] {
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
         if {[[[$iterm getInst] getMaster] isBlock]} {
             set macro_pin $iterm
         }
@@ -45,51 +126,78 @@ foreach inst [$block getInsts] {
     set macro [$macro_pin getInst]
     set pin_name "[$macro getName]/[[$macro_pin getMTerm] getName]"
     set offset [expr {[slow_arrival $pin_name] - [neighbour_arrival $macro slow]}]
+    if {$offset <= -3.0 && $offset >= -30.0} {
+        puts [format "  %-56s %6.1f ps at the slow corner, kept" $pin_name $offset]
+        continue
+    }
+    set change [expr {int(round(($macro_goal - $offset) / $pad_delay))}]
     set input [$inst findITerm A]
-    set feed [$input getNet]
-    set feeder [[$feed getFirstOutput] getInst]
-    if {$offset > -3.0 && [clock_level $feeder] eq "macro_pad"} {
+    set done 0
+    while {$change < 0} {
+        set feed [$input getNet]
+        set feeder [[$feed getFirstOutput] getInst]
+        if {[clock_level $feeder] ni {macro_pad pad}} break
         $input disconnect
         $input connect [[$feeder findITerm A] getNet]
         odb::dbInst_destroy $feeder
         odb::dbNet_destroy $feed
-        puts [format "  %-56s %6.1f ps at the slow corner, one delay buffer removed" $pin_name $offset]
-        incr retuned
-    } elseif {$offset < -30.0} {
-        set box [$inst getBBox]
-        set pad [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] [$inst getName]_eco_pad]
+        incr change
+        incr done -1
+    }
+    set box [$inst getBBox]
+    while {$change > 0} {
+        set feed [$input getNet]
+        set pad [odb::dbInst_create $block $pad_master clock_pad_eco_$eco_pads]
         $pad setLocation [$box xMin] [$box yMin]
         $pad setPlacementStatus PLACED
-        set net [odb::dbNet_create $block [$inst getName]_eco_pad_net]
+        set net [odb::dbNet_create $block clock_pad_eco_${eco_pads}_net]
         $net setSigType CLOCK
         $input disconnect
         [$pad findITerm A] connect $feed
         [$pad findITerm Y] connect $net
         $input connect $net
-        puts [format "  %-56s %6.1f ps at the slow corner, one delay buffer added" $pin_name $offset]
-        incr retuned
-    } else {
-        puts [format "  %-56s %6.1f ps at the slow corner, kept" $pin_name $offset]
+        incr eco_pads
+        incr change -1
+        incr done
     }
+    puts [format "  %-56s %6.1f ps at the slow corner, %+d delay buffers" $pin_name $offset $done]
+    incr retuned
 }
 puts "Retuned $retuned macro clock pins"
 
 # Repair slew and load on the routed parasitics, then setup at the slow
 # corner, then hold at both with the HB delay cells allowed. The hold margin
-# covers what routing the new cells costs. No clock cell is resized here.
+# covers what routing the new cells costs. Clock cells keep their size here
+# except where the clock step above chose a larger one.
+set clock_masters {}
+foreach inst [$block getInsts] {
+    if {[clock_level $inst] ne ""} {
+        dict set clock_masters [$inst getName] [$inst getMaster]
+    }
+}
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 2 -repair_tns 100 -verbose
 allow_hold_cells
 repair_timing -hold -hold_margin 4 -verbose
+set restored 0
+dict for {name master} $clock_masters {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getMaster] ne $master} {
+        $inst swapMaster $master
+        incr restored
+    }
+}
+puts "Restored the size of $restored clock tree cells after repair"
 
-# Lock the cells that kept their master, so that only new and resized ones
+# Lock the cells that kept their width, so that only new and wider ones
 # move when the rows are legalized. New cells keep a site clear on each
 # side, so that no neighbour's pin loses its access point.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED" || ![info exists cell_before($name)]} continue
-    if {[lindex $cell_before($name) 0] eq [[$inst getMaster] getName]} {
+    set old_width [[[ord::get_db] findMaster [lindex $cell_before($name) 0]] getWidth]
+    if {$old_width == [[$inst getMaster] getWidth]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -138,10 +246,21 @@ puts "Signal nets without wires before routing: $unrouted"
 
 # Route the changed nets again. Where the router finds a pin without an
 # access point (DRT-1231), remove the wires of every net on that pin's cell
-# and route again, up to three times.
+# and route again. After two such rounds, route every net again from its
+# guides, as the first detailed route did.
 proc route_eco {} {
     global flow_dir block
     foreach attempt {1 2 3} {
+        if {$attempt == 3} {
+            set cleared 0
+            foreach net [$block getNets] {
+                if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    incr cleared
+                }
+            }
+            puts "Attempt 3: removed the wires of all $cleared signal nets"
+        }
         utl::teeStringBegin
         set failed [catch {detailed_route -output_drc $flow_dir/reports/eco_drc.rpt -drc_report_iter_step 10 -verbose 1} message]
         set output [utl::teeStringEnd]
@@ -149,7 +268,7 @@ proc route_eco {} {
             return
         }
         set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-        if {![llength $pins]} {
+        if {![llength $pins] || $attempt == 3} {
             error "ECO routing failed: $message"
         }
         set cleared 0
@@ -172,7 +291,6 @@ proc route_eco {} {
         }
         puts "Attempt $attempt: [expr {[llength $pins] / 2}] pins without access point, removed the wires of $cleared nets"
     }
-    error "ECO routing failed three times on pins without access point"
 }
 route_eco
 puts "Router violations: [drt::detailed_route_num_drvs]"

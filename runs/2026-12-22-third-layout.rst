@@ -1,0 +1,92 @@
+Third layout: fixed outline, clock tree to a budget
+====================================================
+
+The third layout is built from the frozen RTL (commit 164d5ad) by the flow of
+commit 0ab879f, in the fixed 1.6:1 outline at 56% and with a clock tree that
+is sized and balanced in its own stage. This record covers the trial runs on
+the way there. The layout that signs off is built from a fresh clone of
+that commit by ``make signoff``, recorded in
+``runs/2026-12-22-clean-signoff.rst``.
+
+Outline
+-------
+
+The netlist as it enters placement (second layout's scan replacement, same
+synthesis) measured::
+
+   tap      9823    286.439
+   scan    24341   8872.294
+   macro      20  22748.320
+   logic   60673   5925.589
+   icg       277     85.206
+
+37,918 um2 at 56% gives the core of 205.308 x 329.940 um and the die of
+207.468 x 332.100 um (68,900 um2) that the floorplan script now holds as
+numbers (derivation in the plan's floorplan section). Placement then read
+``Design area 38204 um^2 56% utilization`` after repair, against 62% for the
+second layout at the same stage.
+
+Placement
+---------
+
+Two changes came from the second layout's slew misses. The flow now limits
+fanout to 32 (the sign-off SDC sets no limit), and repair works 20% inside
+the slew and capacitance limits at placement and 25% inside on the
+global-route estimate.
+
+A first try also freed ``scan_en`` in the placement stages, so that repair
+would size its tree early. The timing-driven placer then strung the enable
+tree into chains of more than 13 buffers, and the scan stitch stage stopped::
+
+   Error: scan_stitch.tcl, 285 Clock gate _135627_ does not take SE from scan_en
+
+``scan_en`` stays held in placement, as before, and is freed from the clock
+stage on, where repair on global-route parasitics sizes its tree.
+
+Clock tree
+----------
+
+The clock stage was rebuilt to a budget (plan, clock tree). Placement
+estimates at SS from ``make clock-report`` on the clock stage's database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - tree
+     - clk latest
+     - clk skew
+     - cfg_clk latest
+   * - second layout's tree, same placement (trial)
+     - 366.7
+     - 42
+     - 411
+   * - gates balanced to the 95th percentile, repair kept off tree cells
+     - 360.4
+     - 46.6
+     - 383.2
+   * - fourth H-tree level in place of the groups (trial)
+     - 376.7
+     - not measured
+     - not measured
+
+In the first trial, timing repair had resized the configuration gate to an
+RVT ICGx4DC (67 ps slew, ``cfg_clk`` registers at 411 ps), and the balancing
+had aimed every ``clk`` gate at the configuration gate's latest arrival.
+The tree stage now restores every tree cell's size after repair, leaves the
+configuration gate out of the balancing, and aims at the 95th percentile of
+the ``clk`` gates, upsizing those later than that.
+
+A fourth H-tree level of BUFx16f in place of the tile groups left 52 of its
+99 buffers over the slew target at BUFx24 and put the latest arrival at
+376.7 ps, so the groups stayed.
+
+On global-route parasitics the upper tree is about 30 ps faster than the
+placement estimate, which puts every clock wire at M5 resistance, and the
+nets from the third H-tree level to the groups are slower::
+
+   root            1     60.8-60.8         97.3-97.3       36.5-36.5
+   branch3        31    202.8-209.5       230.3-244.2      26.6-36.8
+   group         261    232.3-267.7       246.5-293.6      14.2-29.9
+   macro          22    237.0-263.4       279.0-303.8      40.2-46.6
+   registers   24365    282.7-360.1       282.7-360.1       0.0-0.0
