@@ -103,10 +103,7 @@ foreach entry $sinks {
 }
 puts [format "Registers below %d clk gates and leaves up to %.1f ps at the slow corner: %d made faster, %d delayed" \
     [llength $sinks] $latest $faster $slower]
-estimate_parasitics -placement
-foreach corner {slow fast} {
-    read_spef -corner $corner $flow_dir/route_extract.spef
-}
+report_stage_timing "Timing after the clock edits"
 
 # Move each macro clock pin that the routed layout put outside its window
 # (at most 30 ps early, at least 3 ps) back to 17 ps early, by adding or
