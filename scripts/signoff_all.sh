@@ -4,7 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 config=signoff/stage2_checker.toml
-cores=${SIGNOFF_CORES:-8}
+cores=${SIGNOFF_CORES:-12}
 flow=build/flow
 passed=0
 failed=0
@@ -25,7 +25,7 @@ step() {
 # Accept only a full verdict, since an open item exits 0 too
 signoff_verdict() {
     mkdir -p build/signoff
-    signoff run "$config" --out build/signoff/full -j "$cores" --record | tee build/signoff/full.log
+    signoff run "$config" --out build/signoff/full -j "$cores" --release --record | tee build/signoff/full.log
     local status=${PIPESTATUS[0]}
     [ "$status" -eq 0 ] || return 1
     tail -n 1 build/signoff/full.log | grep -q '^SIGNOFF PASS'
