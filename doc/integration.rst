@@ -413,6 +413,19 @@ from you (see `Estimates and open items`_). The SDC files source ``sdc.tcl``
 of the ``signoff`` installation to place the port budgets on the mean register
 arrival, so they read only where that file is present.
 
+The models carry the block's own on-chip variation: each setup and hold arc
+is the flat block's timing with the constraints' derates (0.95 early and
+1.05 late, 0.90 and 1.10 on the SRAMs), and the clock-to-output and clock
+tree arcs are scaled by the same derates. ``write_timing_model`` leaves every
+derate out, so ``flow/views.tcl`` times each port in the flat block with and
+without them and moves the arc by the difference. Give the block's cell a
+derate of 1.0 at the top, so that it is not derated twice::
+
+   set_timing_derate -early 1.0 -late 1.0 -cell_delay [get_lib_cells stage2_checker_slow/stage2_checker]
+
+``make views-check`` holds 92 arcs of each model to the flat block's own
+timing at the same corner, within 1% or 0.5 ps.
+
 The SRAM macros have no layout in the PDK, and the GDS holds them as empty
 cells of the PDK macro names. Your stream-out must find their layout, or leave
 them as the same black boxes.

@@ -24,12 +24,16 @@ step() {
 
 # Accept only a full verdict, since an open item exits 0 too
 signoff_verdict() {
-    mkdir -p build/signoff
     signoff run "$config" --out build/signoff/full -j "$cores" --release --record | tee build/signoff/full.log
     local status=${PIPESTATUS[0]}
     [ "$status" -eq 0 ] || return 1
     tail -n 1 build/signoff/full.log | grep -q '^SIGNOFF PASS'
 }
+
+# Start the sign-off run, the longest step, beside the project's scripts
+mkdir -p build/signoff
+signoff_verdict &
+signoff_job=$!
 
 # Measure the clock tree on the extracted layout
 step clock-tree make clock-report CLOCK_ODB=$flow/final.odb CLOCK_SPEF=$flow/final.spef
@@ -43,8 +47,8 @@ step scan-shift make scan-sim
 # Power up in four-state simulation
 step four-state bash scripts/four_state_sim.sh
 
-# Run every sign-off check
-step signoff signoff_verdict
+# Wait for every sign-off check
+step signoff wait "$signoff_job"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
