@@ -29,13 +29,16 @@ foreach net [$block getNets] {
 global_route -start_incremental
 
 # Bring the clk gates and leaves whose registers the routed layout clocks
-# after the insertion goal back under it, by one delay buffer less or, where
-# none is left, the next larger cell, and the earliest ones up by a delay
-# buffer more. The configuration gate and its leaves keep their own limit.
+# after the insertion goal back under it, by as many delay buffers less as
+# that takes or, where none is left, the next larger cell, and the earliest
+# ones up by a delay buffer more. The configuration gate and its leaves keep
+# their own limit.
 source flow/clock_lib.tcl
-set insertion_goal 342.0
+set insertion_goal 330.0
 set spread_goal 62.0
+set pad_delay 22.0
 set pad_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set config_gate u_clock_reset.u_cfg_gate.u_icg
 set eco_pads 0
 set clock_ladders {
     ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL
@@ -48,43 +51,44 @@ proc first_pad {iterm} {
     expr {[clock_level $driver] eq "pad" ? $driver : ""}
 }
 set sinks {}
-foreach inst [$block getInsts] {
-    if {[clock_level $inst] ne "group"} continue
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-        set sink [$iterm getInst]
-        if {[$iterm isOutputSignal] || [clock_level $sink] ni {gate leaf}
-            || [$sink getName] eq "u_clock_reset.u_cfg_gate.u_icg"} continue
-        set output [expr {[clock_level $sink] eq "gate" ? "GCLK" : "Y"}]
-        set latest 0.0
-        foreach load [[[$sink findITerm $output] getNet] getITerms] {
-            if {[$load isOutputSignal]} continue
-            set time [slow_arrival "[[$load getInst] getName]/[[$load getMTerm] getName]"]
-            if {$time ne ""} {
-                set latest [expr {max($latest, $time)}]
-            }
+foreach sink [$block getInsts] {
+    set level [clock_level $sink]
+    if {$level ni {gate leaf} || [$sink getName] eq $config_gate} continue
+    set input [$sink findITerm [expr {$level eq "gate" ? "CLK" : "A"}]]
+    set upstream [[$input getNet] getFirstOutput]
+    if {$upstream ne "NULL" && [[$upstream getInst] getName] eq $config_gate} continue
+    set latest 0.0
+    foreach load [[[$sink findITerm [expr {$level eq "gate" ? "GCLK" : "Y"}]] getNet] getITerms] {
+        if {[$load isOutputSignal]} continue
+        set time [slow_arrival "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+        if {$time ne ""} {
+            set latest [expr {max($latest, $time)}]
         }
-        lappend sinks [list $sink [$sink findITerm [expr {$output eq "GCLK" ? "CLK" : "A"}]] $latest]
     }
+    lappend sinks [list $sink $input $latest]
 }
 set latest [tcl::mathfunc::max {*}[lmap entry $sinks {lindex $entry 2}]]
 set ceiling [expr {min($latest, $insertion_goal)}]
 set faster 0
 set slower 0
+set removed 0
 foreach entry $sinks {
     lassign $entry sink input time
     if {$time > $ceiling} {
-        set pad [first_pad $input]
-        if {$pad ne ""} {
+        set count [expr {int(ceil(($time - $ceiling) / $pad_delay))}]
+        while {$count > 0 && [set pad [first_pad $input]] ne ""} {
             set net [$input getNet]
             $input disconnect
             $input connect [[$pad findITerm A] getNet]
             odb::dbInst_destroy $pad
             odb::dbNet_destroy $net
-            incr faster
-        } elseif {[dict exists $clock_ladders [[$sink getMaster] getName]]} {
-            $sink swapMaster [[ord::get_db] findMaster [dict get $clock_ladders [[$sink getMaster] getName]]]
-            incr faster
+            incr count -1
+            incr removed
         }
+        if {$count > 0 && [dict exists $clock_ladders [[$sink getMaster] getName]]} {
+            $sink swapMaster [[ord::get_db] findMaster [dict get $clock_ladders [[$sink getMaster] getName]]]
+        }
+        incr faster
     } elseif {$time < $ceiling - $spread_goal} {
         set box [$sink getBBox]
         set pad [odb::dbInst_create $block $pad_master clock_pad_eco_$eco_pads]
@@ -101,15 +105,14 @@ foreach entry $sinks {
         incr slower
     }
 }
-puts [format "Registers below %d clk gates and leaves up to %.1f ps at the slow corner: %d made faster, %d delayed" \
-    [llength $sinks] $latest $faster $slower]
+puts [format "Registers below %d clk gates and leaves up to %.1f ps at the slow corner: %d made faster (%d delay buffers removed), %d delayed" \
+    [llength $sinks] $latest $faster $removed $slower]
 report_stage_timing "Timing after the clock edits"
 
 # Move each macro clock pin that the routed layout put outside its window
 # (at most 30 ps early, at least 3 ps) back to 17 ps early, by adding or
 # taking away delay buffers in front of its own buffer, about 22 ps each
 set macro_goal -17.0
-set pad_delay 22.0
 set retuned 0
 foreach inst [$block getInsts] {
     if {[clock_level $inst] ne "macro"} continue
