@@ -22,20 +22,23 @@ define backend_inputs
 endef
 
 # OpenROAD stages, each from the one before
-BACKEND_STAGES := scan_stitch cts global_route detail_route route_extract eco fill final
+BACKEND_STAGES := scan_stitch cts global_route detail_route route_extract eco eco_timing fill final
 BACKEND_PREVIOUS_scan_stitch := repair_timing
 BACKEND_PREVIOUS_cts := scan_stitch
 BACKEND_PREVIOUS_global_route := cts
 BACKEND_PREVIOUS_detail_route := global_route
 BACKEND_PREVIOUS_route_extract := detail_route
 BACKEND_PREVIOUS_eco := route_extract
-BACKEND_PREVIOUS_fill := eco
+BACKEND_PREVIOUS_eco_timing := eco
+BACKEND_PREVIOUS_fill := eco_timing
 BACKEND_PREVIOUS_final := fill
 BACKEND_THREADS_detail_route = $(ROUTE_THREADS)
 BACKEND_THREADS_eco = $(ROUTE_THREADS)
+BACKEND_THREADS_eco_timing = $(ROUTE_THREADS)
 BACKEND_SOURCES_eco := flow/clock_lib.tcl
 BACKEND_SOURCES_cts := flow/clock_lib.tcl
 BACKEND_SOURCES_global_route := flow/clock_lib.tcl
+BACKEND_SOURCES_eco_timing := flow/clock_lib.tcl
 
 define backend_stage
 $(BACKEND_BUILD)/$(1).inputs: $(BACKEND_BUILD)/$(BACKEND_PREVIOUS_$(1)).odb backend-force

@@ -1,7 +1,7 @@
 # Filler cells
 
 source flow/backend_load.tcl
-open_stage eco
+open_stage eco_timing
 
 # Fill every gap in the rows, with the filler of the threshold voltage of the
 # cells beside it. Decap cells are left out, since after routing they can

@@ -90,3 +90,47 @@ nets from the third H-tree level to the groups are slower::
    group         261    232.3-267.7       246.5-293.6      14.2-29.9
    macro          22    237.0-263.4       279.0-303.8      40.2-46.6
    registers   24365    282.7-360.1       282.7-360.1       0.0-0.0
+
+Global route and detailed route
+-------------------------------
+
+The global route of the clean run (identical to the trial, same inputs and
+thread counts) had no overflow (24% of the M2 to M7 tracks used). Repair on
+its parasitics inserted 239 buffers for slew and load, 4,845 hold buffers to
+the 10 ps margin, and turned the port buffers of 10 inputs into delay cells::
+
+   Delayed 10 input ports, 0 of them still under 15 ps of hold slack
+   Timing after repair on the global routes
+     slow setup WNS      3.9 TNS        0.0   hold WNS     25.9 TNS        0.0
+     fast setup WNS    145.0 TNS        0.0   hold WNS      7.6 TNS        0.0
+   Design area 40140 um^2 59% utilization.
+
+Detailed routing (8 threads, 27 minutes, 21.7 GB at its peak) ended with no
+violation. On the flow's extraction of the routed layout, before the ECO::
+
+   slow setup WNS    -24.8 TNS     -223.5   hold WNS     11.8 TNS        0.0
+   fast setup WNS    149.6 TNS        0.0   hold WNS     -1.1 TNS       -2.1
+
+Hold at FF lost 8.7 ps from the global-route estimate, as on the second
+layout (8.8 ps), and setup at SS lost 28.7 ps (29 ps).
+
+Clock tree after routing
+------------------------
+
+``clock_report.tcl`` on the routed layout before the ECO::
+
+   clk        24305      265.3      356.3      350.0     91.0     80.0  MISSED    (SS)
+   clk        24305      186.3      256.9      350.0     70.6     80.0  met       (FF)
+
+The upper tree came out faster than the tree stage's estimate, which puts
+every clock wire at M5 resistance (root output 95.6 ps against 115.7 ps),
+but the nets from the third H-tree level to the groups came out slower: the
+group inputs span 219.0 to 262.4 ps behind third-level outputs of 217.5 to
+233.4 ps, where the estimate had them at most 12 ps apart. The delay buffers that the tree stage
+had put in front of gates under near groups were therefore too many: the
+registers below unpadded gates ended at 315.6 ps at most, those below padded
+gates at up to 356.3 ps.
+
+A first ECO looked only at the gates that the groups drive directly and
+found nothing above 342 ps. It was stopped, and the ECO now takes away as
+many delay buffers as bring every ``clk`` gate and leaf under 330 ps.
