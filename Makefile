@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/stage2_checker.toml
 
-.PHONY: all lint bench model signoff ci check check-floorplan four-state scan-sim clean
+.PHONY: all lint bench model signoff release ci check check-floorplan four-state scan-sim clean
 
 all: place
 
@@ -23,6 +23,11 @@ model:
 # project's own layout checks (hours, outside CI)
 signoff: final views
 	bash scripts/signoff_all.sh
+
+# Judge the built layout against the release bars, which compare its
+# figures with runs/signoff.csv, so run it after make signoff
+release:
+	signoff run $(SIGNOFF_CONFIG) --release --out build/signoff/release -j $(or $(SIGNOFF_CORES),12)
 
 # Run what CI runs
 ci:

@@ -24,7 +24,7 @@ step() {
 
 # Accept only a full verdict, since an open item exits 0 too
 signoff_verdict() {
-    signoff run "$config" --out build/signoff/full -j "$cores" --release --record | tee build/signoff/full.log
+    signoff run "$config" --out build/signoff/full -j "$cores" --record | tee build/signoff/full.log
     local status=${PIPESTATUS[0]}
     [ "$status" -eq 0 ] || return 1
     tail -n 1 build/signoff/full.log | grep -q '^SIGNOFF PASS'
