@@ -7,12 +7,15 @@ per root complex, each with its lookup lanes against the IOMMU. The ports and
 what is seen at them are specified in :doc:`interface`, and the pipeline,
 clocking and floorplan behind them in :doc:`plan`.
 
-The block is not signed off. The figures on this page come from the second
-routed layout (commit 7aff5bc) and the sign-off run on it, recorded in the run
-record "Second routed layout and its sign-off run", and each table names its
-source. The layout is being rebuilt in a larger fixed outline (at most
-69,300 um2, still 1.6:1) with a new clock tree, so the figures in the tables
-will change. The pin edges, port budgets, supply layers and views will not.
+The block is not signed off. The figures on this page come from the third
+routed layout (commit b39637a), which ``make signoff`` built from a clean
+checkout in the fixed 1.6:1 outline, as recorded in the run record "Clean make
+signoff of the third layout". Each table names the run it comes from. A figure
+that the sign-off run of the third layout had not yet reported is still the
+second layout's (commit 7aff5bc, run record "Second routed layout and its
+sign-off run") and is labelled so. A later layout will change the figures in
+the tables, but not the edge of each port, the port budgets, the supply
+layers or the set of views.
 
 Outline and pins
 ----------------
@@ -22,24 +25,24 @@ the west edge, the AXI4 read master on the east edge, and the AXI4-Lite slave,
 clock, resets and scan on the south edge. The north edge has no pins. Signals
 use M1 to M7, and M8 and M9 carry only the supply mesh.
 
-.. list-table:: Outline (second layout, commit 7aff5bc)
+.. list-table:: Outline (third layout, commit b39637a)
    :header-rows: 1
    :widths: 40 60
 
    * - item
      - value
    * - die
-     - 201.528 x 322.38 um (64,969 um2)
+     - 207.468 x 332.1 um (68,900 um2)
    * - core
-     - 199.368 x 320.22 um, 1.08 um inside the die edge on every side
+     - 205.308 x 329.94 um, 1.08 um inside the die edge on every side
    * - cells, taps and macros
-     - 61.7% of the core after routing
+     - 59.3% of the core after routing
 
 Every pin is 0.2 um deep at the die edge. Pins alternate between two layers
 and are ordered by lane and bit. The spans are measured from the south-west
 corner of the die.
 
-.. list-table:: Pin edges (second layout, commit 7aff5bc)
+.. list-table:: Pin edges (third layout, commit b39637a)
    :header-rows: 1
    :widths: 10 22 12 56
 
@@ -48,22 +51,22 @@ corner of the die.
      - layers
      - ports, from the lower end of the span
    * - west
-     - 115.16 to 224.66
+     - 115.16 to 234.38
      - M4, M6
-     - ``fault_*`` and ``inval_*`` up to 137.04, ``lane_rsp_*`` to 166.22,
-       ``lane_req_*`` to 224.66, lane 3 lowest and lane 0 highest in each
+     - ``fault_*`` and ``inval_*`` up to 139.02, ``lane_rsp_*`` to 170.83,
+       ``lane_req_*`` to 234.38, lane 3 lowest and lane 0 highest in each
        group
    * - east
-     - 87.23 to 111.76 and 200.03 to 224.60
+     - 87.23 to 116.65 and 204.92 to 234.32
      - M4, M6
-     - ``m_axi_r*`` in the lower span and up to 207.18, ``m_axi_ar*`` above.
+     - ``m_axi_r*`` in the lower span and up to 213.32, ``m_axi_ar*`` above.
        The walk cache lies between the two spans.
    * - south
-     - 90.35 to 111.12
+     - 93.37 to 114.13
      - M5, M7
-     - ``s_axil_*`` up to 100.30, ``clk`` at 100.82 on M7, ``cfg_phase``,
+     - ``s_axil_*`` up to 103.31, ``clk`` at 103.89 on M7, ``cfg_phase``,
        ``rst_n``, ``cfg_rst_n``, then ``scan_en``, ``scan_in``,
-       ``scan_out`` from 103.06
+       ``scan_out`` from 106.13
 
 The lane and IOMMU budgets of 355 ps assume that the IOMMU abuts the west
 edge, so place it there, with no long wires to these pins. The read master's
@@ -144,7 +147,7 @@ Clock
 ownership band, on M7. The clock trunk runs from there to a root in the centre
 of the block. The block has no other clock input.
 
-.. list-table:: Clock arrival behind the ``clk`` pin (ps, second layout, commit 7aff5bc)
+.. list-table:: Clock arrival behind the ``clk`` pin (ps, means from the second layout, commit 7aff5bc, the rest from the third layout, commit b39637a)
    :header-rows: 1
    :widths: 16 12 18 18 18 18
 
@@ -157,27 +160,27 @@ of the block. The block has no other clock input.
    * - ``clk``
      - SS
      - 311.4
-     - 274.4
-     - 362.1
-     - 87.7
+     - 270.8
+     - 337.8
+     - 67.0
    * - ``clk``
      - FF
      - 217.4
-     - 191.9
-     - 259.7
-     - 67.8
+     - 189.6
+     - 247.2
+     - 57.6
    * - ``cfg_clk``
      - SS
      - 366.9
-     - 363.0
-     - 369.3
-     - 6.4
+     - 333.0
+     - 337.0
+     - 4.0
    * - ``cfg_clk``
      - FF
      - 245.5
-     - 242.8
-     - 247.2
-     - 4.4
+     - 232.2
+     - 235.6
+     - 3.4
 
 The means are from the sign-off run, and the earliest, latest and skew from
 ``make clock-report`` on the final extraction. Earliest, latest and skew count
@@ -195,7 +198,7 @@ the ``clk`` pin, and ``clk`` carries ``min_clock_tree_path`` and
 you time with them. When you time with the netlist and SPEF, propagate the
 block's own tree and add none either.
 
-.. list-table:: Clock tree arcs of ``clk`` in the Liberty models, rising edge (ps, views of the second layout, commit 7aff5bc)
+.. list-table:: Clock tree arcs of ``clk`` in the Liberty models, rising edge (ps, views of the third layout, commit b39637a)
    :header-rows: 1
    :widths: 30 35 35
 
@@ -203,14 +206,14 @@ block's own tree and add none either.
      - ``min_clock_tree_path``
      - ``max_clock_tree_path``
    * - ``stage2_checker_slow``
-     - 256.4
-     - 355.5
+     - 240.9
+     - 348.7
    * - ``stage2_checker_fast``
-     - 182.6
-     - 257.9
+     - 171.6
+     - 257.0
 
-These include the 5% timing derates of the constraints, so they span a little
-more than the arrivals in the table above.
+These include the 5% timing derates of the constraints, so they span wider
+than the arrivals in the table above.
 
 Divided clock and ``cfg_phase``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -272,7 +275,7 @@ The block has one supply, ``VDD`` and ``VSS``. Both nets are pins on M8 and
 M9. The M9 straps run across the core from south to north and the M8 straps
 from west to east, at the pitches below.
 
-.. list-table:: Supply pins (second layout, commit 7aff5bc)
+.. list-table:: Supply pins (third layout, commit b39637a)
    :header-rows: 1
    :widths: 14 14 18 18 18 18
 
@@ -286,14 +289,14 @@ from west to east, at the pitches below.
      - vertical
      - 1.6
      - 10.8
-     - 18
+     - 19
      - 19
    * - M8
      - horizontal
      - 0.544
      - 5.4
-     - 59
-     - 59
+     - 61
+     - 61
 
 Below the mesh the block has M5 straps at 5.4 um, denser M5 straps at 2.7 um
 over the macros, and M1 and M2 rails. Connect your grid to every M9 pin,
@@ -345,28 +348,34 @@ Every flip-flop is a scan flip-flop on one of eight chains. ``scan_in[i]``
 feeds chain i and ``scan_out[i]`` ends it. Shift at 100 MHz, the rate at which
 ``shift`` is timed, with ``scan_en`` high. While ``scan_en`` is high the clock
 gate of ``cfg_clk`` is forced open, so the configuration registers shift on
-``clk`` too, and six lockup latches sit where a chain changes clock. Each scan
+``clk`` too, and four lockup latches sit where a chain changes clock, two
+each on chains 4 and 5. Each scan
 flip-flop passes its inverted output along the chain, so a chain with an odd
 count inverts.
 
-.. list-table:: Scan chains (second layout, commit 7aff5bc)
+.. list-table:: Scan chains (third layout, commit b39637a)
    :header-rows: 1
    :widths: 20 40 40
 
    * - chains
      - flip-flops
      - ``scan_out`` against ``scan_in``
-   * - 0, 2, 5
+   * - 0, 2
      - 3,042 each
      - not inverted
-   * - 1, 3, 4, 6, 7
+   * - 4
+     - 3,044
+     - not inverted
+   * - 1, 3, 6, 7
      - 3,043 each
      - inverted
+   * - 5
+     - 3,041
+     - inverted
 
-The 24,341 flip-flops load in 3,043 shift cycles, or 30.4 us at 100 MHz. The
-scan shift simulation passed on every chain of the final netlist of the
-second layout. It is
-two-state, without delays and with ``scan_en`` held high, so it checks neither
+The 24,341 flip-flops load in 3,044 shift cycles, or 30.4 us at 100 MHz. The
+scan shift simulation passed on every chain of the final netlist of the third
+layout (commit b39637a). It is two-state, without delays and with ``scan_en`` held high, so it checks neither
 capture nor hold on the shift paths, and no test patterns exist yet.
 
 Views
@@ -440,7 +449,7 @@ is the macro arrival less the mean arrival of those flip-flops, and a negative
 offset is early. Each macro is the instance ``u_macro`` inside the wrapper
 named.
 
-.. list-table:: Macro clock arrivals in ps (second layout, commit 7aff5bc, ``make clock-report`` on the final extraction)
+.. list-table:: Macro clock arrivals in ps (third layout, commit b39637a, ``make clock-report`` on the final extraction)
    :header-rows: 1
    :widths: 22 7 11 11 7 7 11 11 7
 
@@ -454,209 +463,210 @@ named.
      - receivers at FF
      - offset at FF
    * - ``g_owner[0]`` record, ``clk``
-     - 298.3
-     - 293.8 to 331.8
-     - 309.0 to 311.3
-     - -10.7
-     - 207.9
-     - 205.6 to 240.1
-     - 218.0 to 220.1
-     - -9.6
-   * - ``g_owner[0]`` tag, ``clk``
-     - 299.7
-     - 293.8 to 332.3
-     - 309.0 to 311.4
-     - -10.5
-     - 208.5
-     - 205.6 to 240.1
-     - 218.0 to 220.2
-     - -9.5
-   * - ``g_owner[1]`` record, ``clk``
-     - 315.1
-     - 295.5 to 361.6
-     - 315.8 to 318.7
-     - -9.5
-     - 222.4
-     - 207.2 to 257.5
-     - 221.7 to 224.1
-     - -7.1
-   * - ``g_owner[1]`` tag, ``clk``
-     - 320.1
-     - 295.5 to 361.4
-     - 311.2 to 318.7
-     - **+1.7**
-     - 219.1
-     - 207.2 to 257.3
-     - 219.1 to 224.1
-     - -4.2
-   * - ``g_owner[2]`` record, ``clk``
-     - 283.7
-     - 293.2 to 353.6
-     - 335.9 to 339.5
-     - -25.9
-     - 194.0
-     - 204.8 to 254.0
-     - 235.7 to 238.3
-     - -23.1
-   * - ``g_owner[2]`` tag, ``clk``
-     - 325.2
-     - 293.2 to 353.6
-     - 335.9 to 352.3
-     - **+14.5**
-     - 230.4
-     - 204.8 to 254.0
-     - 235.7 to 253.5
-     - +12.3
-   * - ``g_owner[3]`` record, ``clk``
-     - 287.7
-     - 294.4 to 329.2
-     - 303.8 to 310.2
-     - -19.7
-     - 199.3
-     - 205.8 to 230.5
-     - 214.5 to 218.0
-     - -14.0
-   * - ``g_owner[3]`` tag, ``clk``
-     - 289.0
-     - 293.2 to 329.2
-     - 303.8 to 348.5
-     - -19.7
-     - 200.5
-     - 206.1 to 230.5
-     - 214.5 to 251.2
-     - -15.6
-   * - ``g_tlb[0]`` descriptor, ``clk``
-     - 289.3
-     - 291.4 to 321.2
-     - 294.1 to 302.2
-     - -12.3
-     - 193.8
-     - 206.2 to 218.3
-     - 204.3 to 211.6
-     - -15.3
-   * - ``g_tlb[0]`` tag, ``clk``
-     - 289.9
-     - 291.4 to 320.8
-     - 291.6 to 312.6
-     - -14.2
-     - 196.9
-     - 203.9 to 218.0
-     - 204.3 to 213.2
+     - 285.9
+     - 286.7 to 334.9
+     - 298.2 to 300.6
+     - -14.9
+     - 201.7
+     - 203.9 to 245.3
+     - 212.5 to 215.1
      - -13.0
-   * - ``g_tlb[1]`` descriptor, ``clk``
-     - 282.6
-     - 275.8 to 321.3
-     - 292.6 to 314.8
-     - -19.4
-     - 195.3
-     - 193.3 to 221.0
-     - 203.0 to 216.5
-     - -13.9
-   * - ``g_tlb[1]`` tag, ``clk``
-     - 292.1
-     - 275.8 to 323.9
-     - 276.6 to 314.8
-     - -14.1
-     - 202.0
-     - 193.3 to 224.1
-     - 194.1 to 216.5
-     - -9.6
-   * - ``g_tlb[2]`` descriptor, ``clk``
-     - 290.8
-     - 279.5 to 311.8
-     - 294.3 to 312.7
-     - -10.2
-     - 202.3
-     - 196.7 to 216.0
-     - 204.9 to 218.3
-     - -6.0
-   * - ``g_tlb[2]`` tag, ``clk``
-     - 288.0
-     - 279.5 to 313.4
-     - 290.6 to 312.7
-     - -14.8
-     - 200.4
-     - 196.7 to 216.0
-     - 200.7 to 218.3
-     - -8.3
-   * - ``g_tlb[3]`` descriptor, ``clk``
-     - 288.9
-     - 289.0 to 314.9
-     - 292.5 to 306.3
-     - -13.5
-     - 199.3
-     - 199.3 to 214.6
-     - 204.5 to 212.0
-     - -9.2
-   * - ``g_tlb[3]`` tag, ``clk``
-     - 282.4
-     - 289.0 to 316.3
-     - 292.4 to 320.6
-     - -20.9
-     - 195.3
-     - 199.3 to 217.4
-     - 202.4 to 231.8
-     - -13.7
-   * - ``u_fault_queue`` high, ``wclk``
-     - 319.0
-     - 306.8 to 345.0
-     - 320.4 to 345.7
-     - -11.7
-     - 221.2
-     - 214.7 to 241.7
-     - 223.0 to 240.0
-     - -10.1
-   * - ``u_fault_queue`` high, ``rclk``
-     - 318.2
-     - 306.8 to 345.0
-     - 320.4 to 345.7
-     - -12.4
-     - 220.6
-     - 214.7 to 241.7
-     - 223.0 to 240.0
-     - -10.7
-   * - ``u_fault_queue`` low, ``wclk``
-     - 305.6
-     - 306.8 to 344.9
-     - 308.0 to 346.1
-     - -22.9
-     - 214.3
-     - 216.6 to 241.6
-     - 216.9 to 240.2
-     - -15.7
-   * - ``u_fault_queue`` low, ``rclk``
-     - 305.6
-     - 306.8 to 344.9
-     - 308.0 to 346.1
-     - -22.9
-     - 214.2
-     - 216.6 to 241.6
-     - 216.9 to 240.2
-     - -15.8
-   * - ``u_walk_cache`` way 0, ``clk``
-     - 297.5
-     - 290.3 to 329.6
-     - 311.8 to 318.5
-     - -15.5
-     - 205.3
-     - 200.0 to 226.7
-     - 214.6 to 219.9
-     - -10.7
-   * - ``u_walk_cache`` way 1, ``clk``
-     - 297.7
-     - 290.3 to 329.6
-     - 311.8 to 318.5
+   * - ``g_owner[0]`` tag, ``clk``
+     - 279.7
+     - 286.7 to 334.9
+     - 298.2 to 300.6
+     - -23.9
+     - 197.4
+     - 203.9 to 245.3
+     - 212.5 to 215.1
+     - -18.9
+   * - ``g_owner[1]`` record, ``clk``
+     - 290.0
+     - 285.2 to 335.6
+     - 298.7 to 305.3
+     - -15.0
+     - 204.5
+     - 204.5 to 245.3
+     - 213.2 to 217.5
      - -15.3
-     - 205.5
-     - 200.0 to 226.7
-     - 214.6 to 219.9
-     - -10.4
+   * - ``g_owner[1]`` tag, ``clk``
+     - 291.1
+     - 285.2 to 335.6
+     - 298.3 to 305.3
+     - -16.5
+     - 206.1
+     - 204.5 to 245.3
+     - 212.8 to 217.5
+     - -14.4
+   * - ``g_owner[2]`` record, ``clk``
+     - 285.3
+     - 284.3 to 308.0
+     - 305.8 to 308.6
+     - -12.1
+     - 200.6
+     - 203.0 to 217.3
+     - 216.5 to 218.3
+     - -11.0
+   * - ``g_owner[2]`` tag, ``clk``
+     - 292.4
+     - 284.3 to 309.4
+     - 305.8 to 326.1
+     - -5.8
+     - 206.8
+     - 203.0 to 222.2
+     - 216.5 to 240.7
+     - -5.9
+   * - ``g_owner[3]`` record, ``clk``
+     - 270.8
+     - 284.5 to 308.1
+     - 303.5 to 306.3
+     - -27.9
+     - 189.6
+     - 202.6 to 215.0
+     - 216.8 to 218.6
+     - -20.0
+   * - ``g_owner[3]`` tag, ``clk``
+     - 288.0
+     - 284.5 to 308.0
+     - 301.4 to 306.3
+     - -8.7
+     - 198.9
+     - 203.2 to 217.4
+     - 215.5 to 218.6
+     - -12.2
+   * - ``g_tlb[0]`` descriptor, ``clk``
+     - 288.4
+     - 284.1 to 309.9
+     - 286.6 to 296.0
+     - -6.1
+     - 199.4
+     - 204.3 to 216.4
+     - 204.9 to 211.7
+     - -10.3
+   * - ``g_tlb[0]`` tag, ``clk``
+     - 285.9
+     - 284.1 to 309.0
+     - 286.6 to 300.6
+     - -11.7
+     - 197.9
+     - 204.3 to 214.8
+     - 204.9 to 211.7
+     - -12.4
+   * - ``g_tlb[1]`` descriptor, ``clk``
+     - 277.2
+     - 286.0 to 310.0
+     - 290.0 to 307.0
+     - -24.3
+     - 195.7
+     - 205.0 to 217.1
+     - 208.3 to 216.8
+     - -16.8
+   * - ``g_tlb[1]`` tag, ``clk``
+     - 275.0
+     - 286.0 to 310.0
+     - 290.0 to 309.7
+     - -25.7
+     - 194.3
+     - 205.0 to 217.1
+     - 208.3 to 216.8
+     - -17.7
+   * - ``g_tlb[2]`` descriptor, ``clk``
+     - 288.5
+     - 282.6 to 307.9
+     - 283.4 to 294.9
+     - -3.2
+     - 198.9
+     - 202.8 to 217.6
+     - 201.5 to 209.8
+     - -7.7
+   * - ``g_tlb[2]`` tag, ``clk``
+     - 285.5
+     - 282.6 to 308.3
+     - 283.4 to 300.9
+     - -9.9
+     - 196.6
+     - 202.7 to 217.6
+     - 201.5 to 209.8
+     - -11.1
+   * - ``g_tlb[3]`` descriptor, ``clk``
+     - 273.9
+     - 283.4 to 307.8
+     - 284.4 to 292.3
+     - -17.8
+     - 193.7
+     - 202.2 to 217.2
+     - 202.3 to 208.5
+     - -12.9
+   * - ``g_tlb[3]`` tag, ``clk``
+     - 291.2
+     - 286.6 to 307.9
+     - 284.4 to 313.2
+     - -3.8
+     - 202.8
+     - 202.0 to 217.2
+     - 202.3 to 218.1
+     - -4.8
+   * - ``u_fault_queue`` high, ``wclk``
+     - 288.9
+     - 300.6 to 329.3
+     - 304.3 to 309.0
+     - -21.1
+     - 204.8
+     - 212.5 to 232.6
+     - 215.1 to 217.7
+     - -15.3
+   * - ``u_fault_queue`` high, ``rclk``
+     - 287.6
+     - 300.6 to 329.3
+     - 304.3 to 309.0
+     - -22.4
+     - 203.5
+     - 212.5 to 232.6
+     - 215.1 to 217.7
+     - -16.6
+   * - ``u_fault_queue`` low, ``wclk``
+     - 286.0
+     - 299.3 to 329.9
+     - 303.8 to 309.4
+     - -24.5
+     - 201.8
+     - 212.5 to 233.2
+     - 214.3 to 218.0
+     - -19.3
+   * - ``u_fault_queue`` low, ``rclk``
+     - 285.8
+     - 299.3 to 329.9
+     - 303.8 to 309.4
+     - -24.8
+     - 201.6
+     - 212.5 to 233.2
+     - 214.3 to 218.0
+     - -19.6
+   * - ``u_walk_cache`` way 0, ``clk``
+     - 285.0
+     - 287.1 to 308.0
+     - 292.5 to 297.0
+     - -11.7
+     - 197.4
+     - 201.8 to 217.4
+     - 203.9 to 208.3
+     - -10.9
+   * - ``u_walk_cache`` way 1, ``clk``
+     - 284.8
+     - 287.1 to 308.0
+     - 292.5 to 297.0
+     - -11.9
+     - 197.2
+     - 201.8 to 217.4
+     - 203.9 to 208.3
+     - -11.1
 
 Drivers are the flip-flops that feed the macro's inputs, and receivers those
-that take its outputs. The two late tag macros in bold miss the target and are
-listed in ``signoff/pending``. These arrivals are inside the block and need
-nothing from you, but they bound the hold margin of every macro path, which
-you see only through the Liberty models.
+that take its outputs. Every macro clock pin meets the target at SS. The
+``g_tlb[2]`` descriptor macro comes closest to late at -3.2 ps, and the
+``g_owner[3]`` record macro is the earliest at -27.9 ps. These arrivals are
+inside the block and need nothing from you, but they bound the hold margin of
+every macro path, which you see only through the Liberty models.
 
 Estimates and open items
 ------------------------
@@ -676,8 +686,10 @@ Some figures rest on models that are not final:
   instead of extracting devices. It has no antenna rules, so antennas were not
   checked.
 
-The second layout misses these sign-off checks and targets, which the closing
-run must clear:
+The third layout meets the clock limits at SS, with an insertion of 337.8 ps
+against 350 ps and a skew of 67.0 ps against 80 ps (``make clock-report`` on
+the final extraction, commit b39637a). The second layout misses these
+sign-off checks and targets, which the closing run must clear:
 
 .. list-table:: Misses (second layout, commit 7aff5bc)
    :header-rows: 1
@@ -690,10 +702,6 @@ run must clear:
    * - hold at FF, ideal input edge
      - -12.8 ps from ``fault_ready`` and -10.6 ps from ``m_axi_rdata``
        (the Liberty constraints at FF, with the flow's extraction)
-   * - clock insertion at SS
-     - 362.1 ps against the limit of 350 ps
-   * - clock skew at SS
-     - 87.7 ps against the limit of 80 ps
    * - clock slew at TT
      - 87.2 ps on 11 clock pins against the limit of 60 ps
    * - data slew at SS
