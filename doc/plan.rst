@@ -592,60 +592,70 @@ buffers (BUFx12f or larger), each for up to 12 clock gates and leaf buffers
 within 40 um, and the split clock gates drive up to 16 registers within
 30 um each. Every cell of the tree is SLVT.
 
-.. list-table:: Insertion budget by level, midway between early and late
+.. list-table:: Insertion budget by level, output arrival midway between early and late, in ps
    :header-rows: 1
-   :widths: 34 16 16 16 16
+   :widths: 34 18 16 16 16
 
    * - level
-     - SS own delay
-     - SS arrival
-     - FF own delay
-     - FF arrival
+     - budget at SS
+     - SS, tree stage
+     - SS, routed
+     - FF, routed
    * - pin and trunk buffer
-     - 27
+     - 40
      - 35
-     - 16
-     - 21
+     - 34
+     - 20
    * - trunk wire and root
-     - 41
+     - 120
      - 116
-     - 26
-     - 87
+     - 96
+     - 69
    * - H tree, first level
-     - 35
+     - 170
      - 166
-     - 22
-     - 124
+     - 138
+     - 99
    * - H tree, second level
-     - 37
+     - 230
      - 229
-     - 24
-     - 173
+     - 195
+     - 143
    * - H tree, third level
-     - 27 to 38
+     - 280
      - 261 to 278
-     - 18 to 24
-     - 196 to 208
+     - 218 to 233
+     - 158 to 170
    * - group buffer
-     - 14 to 30
+     - 320
      - 280 to 318
-     - 9 to 18
-     - 210 to 239
-   * - delay buffers (0 to 2)
-     - 17 to 27 each
+     - 234 to 293
+     - 170 to 219
+   * - delay buffers, 0 to 2 of about 22 ps
+     - 
      - up to 343
-     - 10 to 15 each
-     - up to 252
+     - up to 321
+     - up to 236
    * - clock gate or leaf buffer, to the registers
-     - 14 to 35
+     - 350
      - 314 to 360
-     - 10 to 17
-     - 229 to 263
+     - 271 to 338
+     - 190 to 247
+   * - macro clock pins
+     - 17 ahead of their registers
+     - 314 to 339
+     - 271 to 292
+     - 190 to 207
 
-The figures are the clock stage's own placement estimates (clock wires at M5
-resistance). The limits are 350 ps at SS to ``clk`` registers, 420 ps to
-``cfg_clk`` registers, and 80 ps of skew over every register and macro clock
-pin at SS and at FF.
+The budget column is the limit at each level that leaves the registers
+within 350 ps at SS. The tree stage's figures are its own placement
+estimates, which put every clock wire at M5 resistance; the routed figures
+are the final layout's (flow extraction, ``make clock-report``). Routing made
+the upper tree about 20 ps faster and the nets from the third H-tree level to
+the groups up to 30 ps slower than estimated, so the ECO took 38 delay
+buffers out again. The limits are 350 ps at SS to ``clk`` registers, 420 ps
+to ``cfg_clk`` registers, and 80 ps of skew over every register and macro
+clock pin at SS and at FF.
 
 Gates, leaves and groups are sized in the clock stage until the slew at
 every sink is at most 55 ps at SS. Sign-off limits clock slew to 60 ps at
@@ -670,8 +680,11 @@ where it ends later than 3 ps early or earlier than 30 ps.
 
 The skew counts the macros. With the macros 17 ps ahead of their registers
 and up to 13 ps of routing error on them, the register spread must stay
-within 80 - 17 - 13 = 50 ps. The clock stage's estimate gives 46.6 ps of
-skew at SS and 33.8 ps at FF over every register and macro pin.
+within 80 - 17 - 13 = 50 ps. The clock stage's estimate gave 46.6 ps of
+skew at SS and 33.8 ps at FF over every register and macro pin, and the
+final layout has 67.0 ps at SS and 57.6 ps at FF, with
+every macro pin between 3.2 and 27.9 ps ahead of its
+registers.
 
 Hold budget
 -----------

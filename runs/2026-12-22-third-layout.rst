@@ -134,3 +134,78 @@ gates at up to 356.3 ps.
 A first ECO looked only at the gates that the groups drive directly and
 found nothing above 342 ps. It was stopped, and the ECO now takes away as
 many delay buffers as bring every ``clk`` gate and leaf under 330 ps.
+
+ECO and second timing pass
+--------------------------
+
+The ECO (``flow/eco.tcl``, commit 1c40d2f) on the routed layout::
+
+   Registers below 2361 clk gates and leaves up to 356.3 ps at the slow corner: 38 made faster (38 delay buffers removed), 0 delayed
+   u_walk_cache.u_way0_ram.u_macro/clk    -31.5 ps at the slow corner, +1 delay buffers
+   g_owner\[0\].u_owner_bank.u_tag_ram.u_macro/clk    -3.0 ps at the slow corner, -1 delay buffers
+   [INFO RSZ-0094] Found 57 endpoints with setup violations.
+   [INFO RSZ-0032] Inserted 18 hold buffers.
+   Removed the wires of 94 nets
+   Router violations: 0
+   Timing on the routed layout after the ECO
+     slow setup WNS     -2.1 TNS       -4.5   hold WNS     11.8 TNS        0.0
+     fast setup WNS    149.6 TNS        0.0   hold WNS      2.8 TNS        0.0
+
+No pin lost its access point, so the router's DRT-1231 handling did not
+come into play in this run. It did in a trial on the second layout's routed
+database, where three rounds of clearing the nets of the named cells each
+found another pin, so the third round now routes every net again from the
+guides.
+
+The ECO's own routing took back the setup margin that it had repaired, so a
+second pass (``flow/eco_timing.tcl``, commit 5e6ac59) repaired setup to a
+4 ps margin on the ECO's extraction::
+
+   [INFO RSZ-0051] Resized 24 instances: 3 up, 0 up match, 0 down, 21 VT
+   [INFO RSZ-0032] Inserted 1 hold buffers.
+   Router violations: 0
+   Timing on the routed layout after the second pass
+     slow setup WNS      5.1 TNS        0.0   hold WNS     11.8 TNS        0.0
+     fast setup WNS    155.5 TNS        0.0   hold WNS      4.1 TNS        0.0
+
+Its list of nets to reroute came out empty although, as a comparison of the
+two databases shows, three cells changed width and two moved by a row. The
+router found and rerouted those nets (324 violations in its first pass, none
+at the end), and sign-off's LVS check passed on the result.
+
+.. list-table:: Before and after, flow extraction
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - second layout
+     - routed, before ECO
+     - final
+   * - setup WNS at SS (ps)
+     - +2.5
+     - -24.8
+     - +5.1
+   * - hold WNS at FF (ps)
+     - -1.2
+     - -1.1
+     - +4.1
+   * - clk insertion at SS (ps)
+     - 362.1
+     - 356.3
+     - 337.8
+   * - clk skew at SS / FF (ps)
+     - 87.7 / 67.8
+     - 91.0 / 70.6
+     - 67.0 / 57.6
+   * - macro pins outside their window
+     - 2
+     - 0
+     - 0
+   * - hold buffers (share of cell area)
+     - 3.21%
+     - 
+     - 5.49%
+   * - utilization
+     - 61.69%
+     - 59%
+     - 59.26%
