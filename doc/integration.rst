@@ -7,13 +7,12 @@ per root complex, each with its lookup lanes against the IOMMU. The ports and
 what is seen at them are specified in :doc:`interface`, and the pipeline,
 clocking and floorplan behind them in :doc:`plan`.
 
-The block is not signed off. The figures on this page come from the third
-routed layout (commit b39637a), which ``make signoff`` built from a clean
-checkout in the fixed 1.6:1 outline, as recorded in the run record "Clean make
-signoff of the third layout". Each table names the run it comes from. A figure
-that the sign-off run of the third layout had not yet reported is still the
-second layout's (commit 7aff5bc, run record "Second routed layout and its
-sign-off run") and is labelled so. A later layout will change the figures in
+The block is signed off: sign-off gave SIGNOFF PASS with the release bars on
+the third routed layout, which ``make final`` built from a clean checkout of
+commit 691dfdf in the fixed 1.6:1 outline (run record "Clean make signoff of
+the third layout", second run, sign-off at commit 131ec0a). The views of
+commit b39637a are byte for byte that build's. Each table names the run it
+comes from. A later layout will change the figures in
 the tables, but not the edge of each port, the port budgets, the supply
 layers or the set of views.
 
@@ -136,8 +135,9 @@ only a maximum delay of 889 ps from the pin to the first synchronizer stage,
 without clock latency, and no hold check. In ``shift`` every port gets
 4,000 ps of the 10 ns period.
 
-Sign-off measured the registers on port paths within 35.2 ps of the mean
-arrival at SS and 26.2 ps at FF (second layout, commit 7aff5bc). Count this as
+Sign-off measured the registers on port paths within 21.9 ps of the mean
+arrival at SS and 14.6 ps at FF (third layout, sign-off run at commit
+131ec0a). Count this as
 skew between your flip-flops and the block's.
 
 Clock
@@ -147,7 +147,7 @@ Clock
 ownership band, on M7. The clock trunk runs from there to a root in the centre
 of the block. The block has no other clock input.
 
-.. list-table:: Clock arrival behind the ``clk`` pin (ps, means from the second layout, commit 7aff5bc, the rest from the third layout, commit b39637a)
+.. list-table:: Clock arrival behind the ``clk`` pin (ps, third layout: means from the sign-off run at commit 131ec0a, the rest from ``make clock-report``)
    :header-rows: 1
    :widths: 16 12 18 18 18 18
 
@@ -159,25 +159,25 @@ of the block. The block has no other clock input.
      - skew
    * - ``clk``
      - SS
-     - 311.4
+     - 298.0
      - 270.8
      - 337.8
      - 67.0
    * - ``clk``
      - FF
-     - 217.4
+     - 212.1
      - 189.6
      - 247.2
      - 57.6
    * - ``cfg_clk``
      - SS
-     - 366.9
+     - 335.4
      - 333.0
      - 337.0
      - 4.0
    * - ``cfg_clk``
      - FF
-     - 245.5
+     - 234.6
      - 232.2
      - 235.6
      - 3.4
@@ -305,11 +305,11 @@ them.
 
 The specification's limit is a static drop of 2% of 0.7 V on each rail, and it
 is shared between the block and the SoC grid, because their drops add. The
-sign-off analysis ran on the ``workload`` power at TT, 145.5 mW a block, which
+sign-off analysis ran on the ``workload`` power at TT, 147.5 mW a block, which
 counts 3 mW on top of each macro's Liberty power as its full-load figure.
-Eight blocks therefore draw about 1.16 W.
+Eight blocks therefore draw about 1.18 W.
 
-.. list-table:: Static IR drop (second layout, commit 7aff5bc)
+.. list-table:: Static IR drop (third layout, sign-off run at commit 131ec0a)
    :header-rows: 1
    :widths: 14 30 28 28
 
@@ -322,9 +322,9 @@ Eight blocks therefore draw about 1.16 W.
      - low fault queue register file
      - 7.24 mV (1.03%)
    * - ``VSS``
-     - 7.46 mV (1.07%)
-     - clock buffer at (159.0, 44.3) um
-     - 6.54 mV (0.93%)
+     - 7.56 mV (1.08%)
+     - clock buffer ``clock_branch3_4`` at (21.5, 104.2) um
+     - 6.44 mV (0.92%)
 
 Your grid must deliver both rails at the block's M9 pins within the figures
 in the last column.
@@ -686,27 +686,8 @@ Some figures rest on models that are not final:
   instead of extracting devices. It has no antenna rules, so antennas were not
   checked.
 
-The third layout meets the clock limits at SS, with an insertion of 337.8 ps
-against 350 ps and a skew of 67.0 ps against 80 ps (``make clock-report`` on
-the final extraction, commit b39637a). The second layout misses these
-sign-off checks and targets, which the closing run must clear:
-
-.. list-table:: Misses (second layout, commit 7aff5bc)
-   :header-rows: 1
-   :widths: 30 70
-
-   * - item
-     - figure
-   * - hold at FF, BUFx2 driver
-     - -2.0 ps on 9 endpoints from ``m_axi_rdata`` (sign-off)
-   * - hold at FF, ideal input edge
-     - -12.8 ps from ``fault_ready`` and -10.6 ps from ``m_axi_rdata``
-       (the Liberty constraints at FF, with the flow's extraction)
-   * - clock slew at TT
-     - 87.2 ps on 11 clock pins against the limit of 60 ps
-   * - data slew at SS
-     - 367.4 ps, 288 pins over the limit of 320 ps
-
-Until the closing run, give ``fault_ready`` and ``m_axi_rdata`` a minimum
-input delay that covers these hold figures for your driver, or time them with
-the fast Liberty model, whose hold arcs carry them.
+The third layout meets every sign-off check and the clock limits: insertion
+337.8 ps at SS against 350 ps, skew 67.0 ps at SS and 57.6 ps at FF against
+80 ps (``make clock-report`` on the final extraction), hold +4.1 ps at FF and
+setup +5.1 ps at SS (sign-off run at commit 131ec0a). No miss is open. The
+hold margin at FF is small: leave the block's port budgets as they are.

@@ -191,3 +191,23 @@ measured.
      - 
      - 
      - :doc:`2026-12-22-views`
+   * - third layout, routed ECO and second timing pass
+     - 5e6ac59
+     - GDS
+     - +5.1
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 17,105
+     - :doc:`2026-12-22-third-layout`
+   * - clean make signoff and release run of the third layout
+     - 131ec0a
+     - sign-off, SIGNOFF PASS
+     - +5.1
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 17,105
+     - :doc:`2026-12-22-clean-signoff`

@@ -5,103 +5,132 @@ guest-owned memory. It translates the guest physical address through the
 guest's stage-2 tables and then checks the host page against the host's
 ownership table. Four lanes each take one lookup a cycle; a lookup that hits
 in the TLB and in the ownership cache is answered in 8 cycles. It is one flat
-ASAP7 block at 1.125 GHz (889 ps) with 20 SRAM macros.
+ASAP7 block at 1.125 GHz (889 ps) with 20 SRAM macros, in a fixed outline of
+207.468 x 332.100 um.
 
 <img src="runs/routed.png" alt="routed layout" width="240">
 
-The picture shows the routed design of commit 7aff5bc: the TLB banks across
-the north, the ownership banks across the south with the gap for the
-south-edge pins, the walk cache on the east and the fault queue on the west
-(grey macros; flip-flops dark blue, other cells light blue).
+The picture shows the third routed layout: the TLB banks across the north,
+the ownership banks across the south with the gap for the south-edge pins,
+the walk cache on the east and the fault queue on the west (grey macros;
+flip-flops dark blue, other cells light blue, white where the rows hold only
+filler).
 
-The design is **not signed off**. The RTL is frozen at commit 164d5ad
-(`runs/2026-12-22-rtl-freeze.rst`). The full design has been routed, filled
-and streamed to GDS, and `signoff` has run every check in both modes on that
-layout. The checks that still fail, and the project's own targets that are
-missed, are listed in `signoff/pending` with their figures.
+The design is **signed off**: `signoff run signoff/stage2_checker.toml`
+gave SIGNOFF PASS with `--record` (29 checks passed) and with `--release`
+(30 passed, nothing open) on the third layout, and the project's own clock,
+cell-share, scan-shift and four-state scripts passed
+(`runs/2026-12-22-clean-signoff.rst`). Not applicable, with sign-off's
+reasons: `frozen` (nothing is frozen), `antenna` (the kit has no antenna
+rules), `levels` (no hardened block), `faults` (no fault list).
+
+The RTL is frozen at commit 164d5ad (`runs/2026-12-22-rtl-freeze.rst`). The
+third layout was built from a fresh clone with an empty build folder, to GDS
+and the hand-off views, in the fixed outline of 56% starting utilization.
+`signoff/pending` lists what is still open.
 
 ## Targets and results
 
-Figures are from the second routed layout (commit 7aff5bc) unless the source
-column says otherwise. "Flow" figures come from the flow's own extraction
-and scripts, "sign-off" figures from `signoff run`.
+Every figure comes from the third layout, built from a fresh clone of
+commit 691dfdf with an empty build folder (RTL of commit 164d5ad, flow equal
+to commit 5e6ac59, views equal to the committed ones) and signed off at
+commit 131ec0a (record `runs/2026-12-22-clean-signoff.rst`). "Flow" figures
+come from the flow's own extraction and scripts, "sign-off" figures from
+`signoff run ... --record` (figures in `runs/signoff.csv`).
 
 | target | limit | measured | source |
 |---|---|---|---|
 | sustained lookups per 1,000 cycles | at least 4,000 | 4,000 | sign-off, bench run `workload` |
 | hit latency | at most 8 cycles | 8 | sign-off, bench run `workload` |
-| line and branch coverage | at least 90% | 100% of lines, 99.7% of branches | sign-off |
-| mutants caught | 85% of 30, 70% of 20 in control | 100%, 100% | sign-off |
-| cells | the planned size, as sign-off's size check reads it | 84,496 synthesized, 77,895 of them logic, at `WALKS` = 8; passed | sign-off |
-| standard-cell area | | 16,370 um2 routed; 15,410 um2 of cells and taps at placement | sign-off; flow |
-| die | 1.6:1, 56% at floorplan | 201.528 x 322.38 um, 64,969 um2; 61.7% utilization routed | sign-off |
-| setup slack, SS and FF, both modes | not negative | +2.5 ps at SS (func), +179.8 ps at FF | sign-off |
-| hold slack, SS and FF, both modes | not negative | +4.1 ps at SS; **-2.0 ps at FF** on 9 endpoints | sign-off |
-| clock insertion at SS | at most 350 ps (420 ps to `cfg_clk`) | **362.1 ps**; `cfg_clk` 369.3 ps; 259.7 ps at FF | flow, `make clock-report` |
-| clock skew, every register and macro clock pin | at most 80 ps at SS and FF | **87.7 ps** at SS, 67.8 ps at FF | flow, `make clock-report` |
-| macro clock pins | up to 35 ps early at SS, never late | 20 of 22 met; **two tag macros 1.7 and 14.5 ps late** | flow, `make clock-report` |
-| clock slew | at most 60 ps at TT | **87.2 ps** on 11 of 24,347 pins | sign-off |
-| data slew | at most 320 ps | **367.4 ps**, 288 pins over at SS | sign-off |
-| hold buffers | under 10% of cell area | 3.21% | flow, `make cell-shares` |
-| SLVT share | at most 25% of cells | 6.70% | flow, `make cell-shares` |
-| static IR drop | at most 2% per rail | 1.07% (7.5 mV) | sign-off |
-| DRC, LVS, routing | none | 0 judged DRC markers on 139 of 693 windows; LVS and routing passed | sign-off |
-| power on `workload` | | 145.5 mW, 129.3 mW of it in the macros' Liberty power | sign-off |
-| scan chains | eight of nearly equal length | 8 chains, 24,341 flip-flops, shift simulation passed | `make scan-sim` |
+| cells | the planned size, as sign-off's size check reads it | 84,496 synthesized; 100,874 standard cells routed | sign-off; flow, `make cell-shares` |
+| standard-cell area | | 17,105.1 um2 | sign-off |
+| die | at most 69,300 um2, 1.6:1, 56% at placement | 207.468 x 332.100 um, 68,900.1 um2; 55.98% at placement, 59.26% routed | sign-off; flow, `make cell-shares` |
+| setup slack, SS and FF, both modes | not negative | +5.1 ps at SS, +155.5 ps at FF | sign-off (worst +5.054 ps); flow extraction per corner |
+| hold slack, SS and FF, both modes | not negative | +11.8 ps at SS, +4.1 ps at FF | sign-off (worst +4.062 ps); flow extraction per corner |
+| clock insertion | at most 350 ps at SS (420 ps to `cfg_clk` flip-flops) | 337.8 ps; `cfg_clk` 337.0 ps; 247.2 ps at FF | flow, `make clock-report` |
+| clock skew, every register and SRAM clock pin | at most 80 ps at SS and FF | 67.0 ps at SS, 57.6 ps at FF | flow, `make clock-report` |
+| macro clock pins | inside their window at SS (up to 35 ps early, never late) | 22 of 22, 3.2 to 27.9 ps early | flow, `make clock-report` |
+| clock slew | at most 60 ps at TT | 47.2 ps, 0 of 24,345 pins over | sign-off |
+| port register skew against the mean arrival | at most 44.45 ps (`clk`) | 21.9 ps at SS, 14.6 ps at FF | sign-off |
+| data slew and capacitance | at most 320 ps | 269.3 ps worst at SS, 0 pins over at any corner | sign-off |
+| static IR drop | at most 2% per rail | VDD 0.97% (6.76 mV), VSS 1.08% (7.56 mV) | sign-off |
+| DRC, LVS, routing | none | 0 DRC violations on the sampled windows; LVS 7 of 7 items; 0 router violations, opens or shorts | sign-off |
+| power on `workload` at TT | | 147.5 mW, 129.3 mW of it in the macros' Liberty power | sign-off |
+| coverage, mutants | at least 90%; 85% and 70% | 100% of lines, 99.7% of branches; 100% of mutants caught | sign-off |
+| hold buffers | under 10% of cell area | 9,206 cells, 939.6 um2, 5.49% | flow, `make cell-shares` |
+| SLVT share | at most 25% of cells | 6.79% | flow, `make cell-shares` |
+| scan chains | eight | 8 chains, 24,341 flip-flops; shift simulation passed | `make scan-sim` |
 | four-state power-up | no unknown control output after reset | passed | `make four-state` |
 
-Misses are in bold and listed in `signoff/pending`. The sign-off run
-(`signoff run signoff/stage2_checker.toml -j 8 --record` on a copy of the
-layout) ended in SIGNOFF FAIL with 25 checks passed and `slack`, `clocks` and
-`electrical` failed. Its figures are in `runs/signoff.csv`, and the record is
-`runs/2026-12-22-second-layout.rst`.
+## Release 1.0
 
-## Outline
+Release 1.0 is the commit tagged `v1.0`. It holds the frozen RTL, the
+constraints, the flow and the hand-off abstract and Liberty models in
+`views/` of the third layout. `make signoff` rebuilds it from a fresh clone
+(about 2 h 20 min to GDS with `ROUTE_THREADS=8`, then the views and the
+sign-off run); `make views` builds the GDS, LEF, Liberty at SS and FF,
+netlist, SPEF and SDC in `build/flow/views`.
 
-Placement of the second layout measured 38,158 um2 of cells, taps and macros
-(22,748 um2 of it macros) in the 63,603 um2 core, 60% utilization. At 56%
-utilization in a 1.6:1 outline that area needs a core of 68,139 um2, about
-206.4 x 330.2 um, and with the 1.08 um margin on each side a die of about
-208.5 x 332.4 um (69,300 um2). The layouts so far use the outline derived
-from the synthesized area (core 198.99 x 319.68 um, die 201.15 x 321.84 um,
-64,738 um2), which routed without overflow at 62% final utilization.
+The release run, `signoff run signoff/stage2_checker.toml --release`, ran at
+commit 131ec0a (whose design files, flow and views are those of `v1.0`;
+later commits change only documents) on the layout built at 691dfdf:
+**SIGNOFF PASS**, 30 checks passed, the recorded figures matched (18 of 18).
+Its figures are the table's: setup +5.1 ps at SS, hold +4.1 ps at FF,
+clk insertion 337.8 ps at SS, skew 67.0 / 57.6 ps at SS / FF, IR drop 1.08%,
+0 DRC violations, die 68,900.1 um2. Nothing is open in `signoff/pending`.
 
 ## Known weaknesses
 
-- The DRC deck ran on 139 of the die's 693 windows, as sign-off samples them.
-  The SRAM macros have typical timing views only, so paths through them are
-  estimates at SS and FF.
-- The ECO upsizes clock drivers by a slow-corner slew threshold that stands in
-  for the 60 ps limit at TT, and 11 pins still miss it. Its choice of a tap
-  for a late macro clock pin looks only 60 um around the pin.
+- The DRC deck runs on a sample of the die's windows, as sign-off chooses
+  them, and asap7 has no LVS deck, so LVS compares connectivity and port
+  labels only.
+- The SRAM macros have typical timing views only, so paths through them are
+  estimates at SS and FF (they carry a 10% derate).
+- The clock stage balances on placement estimates that put every clock wire
+  at M5 resistance. After routing, the upper tree was about 20 ps faster and
+  the nets from the H tree to the groups up to 30 ps slower, so the ECO took
+  38 delay buffers out again (`runs/2026-12-22-third-layout.rst`).
+- The ECO's own routing took back 2.1 ps of setup at SS, so a second timing
+  pass on the routed layout (`flow/eco_timing.tcl`) follows it. It repeats
+  the ECO's routing code, as `flow/eco.tcl` repeats the tree stage's saving
+  and restoring of clock cell sizes; both were written after the tree stage's
+  inputs were fixed for the clean run and are left as they are.
+- In the second timing pass the ECO's list of nets to reroute came out empty
+  although three cells changed width and two moved; the router rerouted
+  their nets itself (0 violations), and sign-off's routing and LVS checks
+  judged the result.
+- Hold repair on global-route parasitics to a 10 ps margin took 4,845 hold
+  buffers and about 40 minutes; hold cells are 5.49% of the cell area.
 - The scan shift simulation is two-state and without delays, with `scan_en`
   held high, so it checks neither capture nor hold on the shift paths.
 - The AXI read master issues at most one read every second cycle.
-- Flow code repeats itself in three places, left as it is so that the stages
-  of the signed-off layout keep their inputs: `flow/cts.tcl` holds its own
-  copy of the clock arrival procedures in `flow/clock_arrival.tcl` and of the
-  tap search in `flow/eco.tcl`, and `flow/final.tcl` repeats the net renaming
-  of `flow/route_extract.tcl`, where it now finds nothing to rename.
-- Two further ECO runs that repaired slew stopped in the router on a pin
-  without access point (DRT-1231); see `runs/2026-12-22-second-layout.rst`.
-- CI runs the function checks, the four-state simulation and the flow through
-  global placement; the layout checks run only in `make signoff`.
+- CI runs the function checks (without the goals, which need the routed die
+  area), the four-state simulation, the flow through global placement, early
+  sign-off and the floorplan check, in about 14 minutes at `CI_CORES=4`
+  (`runs/2026-12-22-ci-time.rst`); the layout checks run only in
+  `make signoff`.
+- `write_timing_model` leaves every derate out; `flow/views.tcl` adds them
+  to each arc afterwards from the flat block's own timing
+  (`runs/2026-12-22-views.rst`).
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make check` | what CI runs: the bench, coverage and mutants through sign-off, the four-state simulation, the flow through global placement, early sign-off of the constraints, and the floorplan check |
+| `make check` | what CI runs: the bench, coverage and mutants through sign-off beside the four-state simulation and the flow through global placement, then early sign-off of the constraints and the floorplan check |
 | `make bench` | the testbench runs through `signoff` |
 | `make synth`, `make floorplan`, `make place` | the flow to each stage; a stage reruns only when the content of its inputs changes |
 | `make four-state` | the four-state power-up simulation in Icarus |
 | `make scan-sim` | the scan shift simulation of the latest stitched netlist, in Verilator |
 | `make route`, `make final` | the back end: scan chains, clock tree, routing, the routed ECO, fill and GDS |
-| `make views` | the hand-off views in `build/flow/views`: Liberty for the slow and fast corners (one session each), LEF, netlist, SPEF and SDC |
+| `make views` | the hand-off views in `build/flow/views`: derated Liberty for the slow and fast corners (one session each), LEF, netlist, SPEF per corner and SDC per mode |
+| `make views-check`, `make views-commit` | hold the models to the flat block's timing on 92 arcs a corner; copy the LEF and the models into `views/`, which sign-off holds to the built ones |
+| `make slew-sources` | the driver, net and stage behind each slew miss in a sign-off report |
 | `make clock-report`, `make cell-shares` | clock insertion, skew and macro clock arrival at each corner; hold-cell area, SLVT share and utilization |
 | `make model` | the protocol models (outside CI; needs `rumur`) |
 | `make runs/placed.png`, `make runs/routed.png` | the layout pictures, drawn from the placed and the final database |
-| `make signoff` | every stage to GDS and the views, then the project's clock, cell-share, scan and four-state scripts and the full sign-off run (hours, outside CI) |
+| `make signoff` | every stage to GDS and the views, then the full sign-off run with `--record` beside the project's clock, cell-share, scan and four-state scripts (hours, outside CI) |
+| `make release` | the sign-off run with the release bars, after `make signoff` |
 
 The test command is `make check` (CI calls it through `.ci/run`).
 
