@@ -19,25 +19,38 @@ bench:
 model:
 	$(MAKE) -C model model
 
-# Rebuild to GDS and the hand-off views, then run the full sign-off and the
-# project's own layout checks (hours, outside CI)
-signoff: final views
-	bash scripts/signoff_all.sh
+# Rebuild release 1.0 and the ECO of release 1.1 to GDS and their hand-off
+# views, then run the full sign-off of each beside the project's own layout
+# checks (hours, outside CI)
+SIGNOFF_CORES ?= 7
+export SIGNOFF_CORES
+signoff: final views eco eco-views
+	mkdir -p build/signoff
+	bash scripts/signoff_all.sh frozen & frozen=$$!; \
+	bash scripts/signoff_all.sh eco; eco=$$?; \
+	wait $$frozen; frozen=$$?; \
+	echo "make signoff: release 1.0 status $$frozen, release 1.1 status $$eco"; \
+	[ $$frozen -eq 0 ] && [ $$eco -eq 0 ]
 
-# Judge the built layout against the release bars, which compare its
+# Judge both built layouts against the release bars, which compare their
 # figures with runs/signoff.csv, so run it after make signoff
 release:
-	signoff run $(SIGNOFF_CONFIG) --release --out build/signoff/release -j $(or $(SIGNOFF_CORES),12)
+	signoff run $(SIGNOFF_CONFIG) --release --out build/signoff/release -j $(SIGNOFF_CORES) & frozen=$$!; \
+	signoff run $(ECO_CONFIG) --release --out build/signoff/eco_release -j $(SIGNOFF_CORES); eco=$$?; \
+	wait $$frozen; frozen=$$?; \
+	echo "make release: release 1.0 status $$frozen, release 1.1 status $$eco"; \
+	[ $$frozen -eq 0 ] && [ $$eco -eq 0 ]
 
 # Run what CI runs
 ci:
 	bash .ci/run
 
 clean:
-	rm -rf build/flow build/signoff
+	rm -rf build/flow build/eco build/signoff
 
 -include flow/flow.mk
 -include flow/backend.mk
+-include eco/eco.mk
 
 # Hold the placed design to the floorplan and scan targets
 check-floorplan:

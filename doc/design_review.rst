@@ -148,3 +148,70 @@ paths of crossings 1, 2 and 3 had 136.7, 354.0 and 150.7 ps of slack at SS.
      - No grant returns: senders hold credits for their own queue at each
        receiver, returned a cycle after the pop.
      - placed timing at SS, worst path of crossing 2
+
+Release 1.1 read master
+-----------------------
+
+The two-entry read master of release 1.1 was reviewed against the
+requirements and the changed plan alone, by working the cases below through
+the plan cycle by cycle. E1 to E7 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Misses stream with ``arready`` high. The synchronized core reset rises
+       while the walker still presents a read, which the plan's wording lets
+       the master take after the discard was marked, so its beat could answer
+       a new walk with the same ID.
+     - high
+     - None needed in the design: ``rd_req_ready`` is low in every cycle in
+       which the core reset is asserted, and the discard window counts every
+       read taken before. The plan and the interface now state this.
+     - bench run ``core_reset``
+   * - E2
+     - Each context has one read in flight, so at a fabric latency of L
+       cycles the sustained rate is at most 8 / (L + 3) reads a cycle, and
+       the gain over release 1.0 vanishes above L = 12.
+     - medium
+     - The plan states the peak rate and that bound, and the miss-heavy window
+       that measures the figure uses a short latency.
+     - bench run ``miss_storm``, figure ``reads_per_kcycle``
+   * - E3
+     - The path from the entries to the address pins was not budgeted: a
+       pointer with 55 loads, a multiplexer and an AND gate after the
+       registers, against the output budget of 480 ps.
+     - medium
+     - Two presence flags and ``arvalid`` are registers of their own, so each
+       address pin sees one AND-OR gate after the registers.
+     - ECO sign-off timing of the ``m_axi_ar*`` outputs at SS
+   * - E4
+     - The AXI section said that a request is taken whenever an entry is
+       free, which contradicts the reset table during a discard window.
+     - low
+     - The AXI section names the exception.
+     - bench run ``core_reset``
+   * - E5
+     - The plan gave 54 registers for the entries, where each entry has 49.
+     - low
+     - Corrected.
+     - none needed
+   * - E6
+     - Both resets together during traffic drop ``arvalid`` without a
+       handshake and clear the count of reads in flight, as in release 1.0.
+     - low
+     - None: unchanged from release 1.0. The integration notes ask for both
+       resets together only while the fabric's read port is idle or in reset.
+     - none (documented)
+   * - E7
+     - The plan did not say how the new registers join the clock tree and
+       the scan chains.
+     - low
+     - The plan's read master ECO section gives both.
+     - ``make clock-report`` and the scan shift simulation on the ECO layout

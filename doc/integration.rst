@@ -245,7 +245,10 @@ Both resets are active low, asynchronous at the pins and synchronized to
    ends about 520 cycles after ``rst_n`` is released.
 
 A lookup accepted before ``ENABLE`` is set is answered with the verdict
-disabled. Each reset can also be asserted alone, with the effects below. The
+disabled. Assert both resets together only while the fabric's read port is
+idle or in reset, because the read master then drops ``arvalid`` without a
+handshake and forgets its reads in flight. Each reset can also be asserted
+alone, with the effects below. The
 full behaviour is in :doc:`interface`, section "Clocks and resets".
 
 .. list-table::
@@ -260,8 +263,8 @@ full behaviour is in :doc:`interface`, section "Clocks and resets".
        invalidation must be issued again.
      - keep running, but the block reads as disabled
    * - AXI4 read master
-     - finishes the address handshake in progress and discards every beat of
-       an earlier read
+     - finishes the address handshakes of the addresses that it holds (up to
+       two in release 1.1) and discards every beat of an earlier read
      - keeps running
    * - AXI4-Lite slave, ``cfg_phase``
      - keep running

@@ -301,6 +301,18 @@ aligned address, and takes the descriptor from ``rdata[63:0]`` or, when
 different contexts may return in any order. ``rready`` is always high. At most
 ``WALKS`` reads are outstanding, one per context.
 
+The read master holds up to two read addresses and presents the older one.
+``arvalid`` stays high, and every address field stays unchanged, from the
+cycle it rises until the cycle of the handshake, and every field is zero while
+``arvalid`` is low. A new address is presented in the cycle after each
+handshake whenever one waits, so while ``arready`` stays high, reads go out on
+consecutive cycles, one per cycle. The master takes a new request from the
+walker whenever one of its two entries is free, except while a core reset is
+asserted and until every read taken before it has returned (see the reset
+table). That decision depends only on its own registers, never on ``arready``
+in the same cycle. Release 1.0 held one address and took no request while it
+waited, so it sent at most one read every second cycle.
+
 Invalidation command
 --------------------
 
@@ -510,9 +522,10 @@ asserted alone.
      - ``fault_valid`` low; queued records are lost
      - keeps running
    * - AXI4 read master
-     - keeps ``arvalid`` and its address until the handshake, keeps
-       ``rready`` high, and discards every beat of a read issued before the
-       reset; no new read starts until all of them have returned
+     - keeps ``arvalid`` and its address until the handshake, still sends
+       the second address that it holds, keeps ``rready`` high, and discards
+       every beat of a read taken before the reset; no new read is taken
+       until all of them have returned
      - keeps running; outstanding reads are not affected
    * - AXI4-Lite slave
      - keeps running

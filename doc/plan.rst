@@ -368,8 +368,8 @@ upwards.
        ``rd_req_line``
      - walker, ``read_master``
      - read request, ``rd_req_line`` high for an ownership line; ready is low
-       while a read is waiting for its address handshake and while beats from
-       before a core reset are still due
+       while both address entries are full and while beats from before a core
+       reset are still due
    * - ``rd_rsp_valid``, ``rd_rsp_id[4:0]``, ``rd_rsp_data[127:0]``,
        ``rd_rsp_error``
      - ``read_master``, walker
@@ -434,9 +434,33 @@ fill. The walker holds one pending walk cache fill and drops a second one that
 arrives while the first still waits, which costs only a later miss. No walk
 cache request meets a sweep step, because the walker is idle during a sweep.
 
+The AXI read master holds two read addresses in registers that are used in
+turn, with a write pointer and a read pointer of one bit each. Each entry has
+49 registers (address bits 47:3, ID bits 2:0 and the line flag), since the low
+address bits and the top ID bits are constant. ``rd_req_ready`` is high while
+either entry is free, no core reset is asserted and no discard is due, so it
+is a function of registers only. ``m_axi_arready`` arrives at the port budget
+of 480 ps, so it reaches only the two valid bits, the read pointer, two
+presence flags and the count of reads in flight, never the entries, which
+load under the write pointer. The presence flags record which entry is on the
+address channel, so each address pin sees one AND-OR gate after the
+registers, where release 1.0 had one AND gate.
+
+The walker's request register and the two entries together let a read leave
+in every cycle while ``arready`` is high. Release 1.0 held one address and
+dropped ``rd_req_ready`` while it waited, so the walker could send at most one
+read every second cycle. The gain is in the peak rate. Each context has one
+read in flight, and issues its next read about L + 3 cycles after the last,
+where L is the fabric's read latency in cycles, so the sustained rate is at
+most min(1, 8 / (L + 3)) reads a cycle in release 1.1 and min(0.5,
+8 / (L + 3)) in release 1.0. The two differ only while L is below 13 cycles,
+and after ``arready`` has been low, when queued reads leave in one burst.
+
 The AXI read master is reset only when both synchronized resets are asserted.
-A core reset alone marks every outstanding read for discard; the walker may
-issue again once the last of them has returned.
+A core reset alone marks every outstanding read for discard, including both
+held addresses, which are still sent because AXI forbids withdrawing
+``arvalid``. The walker may issue again once neither entry holds an address
+and the last read has returned.
 
 Fault queue
 -----------
@@ -696,3 +720,32 @@ and each input port with less than 15 ps of hold slack at FF gets a delay
 cell in place of its port buffer, at the pin, as long as its setup slack at
 SS stays above 20 ps. The ECO on the routed layout repairs what is left to
 a margin of 4 ps, with setup kept at a margin of 2 ps.
+
+Read master ECO
+---------------
+
+Release 1.1 changes the read master on release 1.0's routed layout, without a
+new placement. The patched RTL (``eco/read_master.patch``) is synthesized with
+release 1.0's script and settings. The registers and macro inputs whose next
+state differs between the two netlists are found by simulating both netlists
+on the same random values of every register, port and macro output, taken by
+name, and their fan-in cones are copied into the layout. A net whose value
+the start netlist already has, and whose driver is still in the layout, is
+reused. Cells that nothing reads any more are removed. Because the walker's
+read arbiter and state registers read ``rd_req_ready``, their cones are part
+of the change, not only the read master's.
+
+The new registers are scan flip-flops of the same drive as synthesis chose.
+The 49 registers of entry 1 hang on a new clock gate, split like its
+neighbours into copies of at most 13 registers, each copy placed at the centre
+of its registers and clocked from the nearest clock-gate net of ``clk``.
+The other new registers sit beside ``arvalid_q`` on its leaf, which the tree
+timed for the read master's port registers. Each new register is stitched in
+ahead of the nearest ``clk`` register in a chain whose length then stays
+within the spread that the eight chains had before (3 flip-flops).
+
+New cells are placed at the centre of the cells that they connect to, and
+legalized with every start cell locked. Slew, setup and hold are then
+repaired with the margins of release 1.0's routed stages (slew and
+capacitance 15%, setup and hold 4 ps), the changed nets are routed, and a
+second repair runs on the ECO's own extraction.

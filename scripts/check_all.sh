@@ -4,6 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 config=signoff/stage2_checker.toml
+eco_config=signoff/stage2_checker_eco.toml
 cores=${CI_CORES:-8}
 passed=0
 failed=0
@@ -38,9 +39,10 @@ count() {
 
 # Require the sign-off verdict line, since a partial run exits 0
 signoff_verdict() {
-    local out=$1
-    shift
-    signoff run "$config" "$@" --out "$out" | tee "$out.log"
+    local run_config=$1
+    local out=$2
+    shift 2
+    signoff run "$run_config" "$@" --out "$out" | tee "$out.log"
     local status=${PIPESTATUS[0]}
     [ "$status" -eq 0 ] || return 1
     tail -n 1 "$out.log" | grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)'
@@ -52,7 +54,7 @@ start=$SECONDS
 # Start the function checks beside the flow. The goals wait for the full
 # sign-off run, since the die area is measured only on the routed layout
 # and a run without it fails every goal.
-step function signoff_verdict build/ci/function -j "$cores" --only lock,design,bench,coverage,mutants &
+step function signoff_verdict "$config" build/ci/function -j "$cores" --only lock,design,bench,coverage,mutants &
 function_job=$!
 
 # Power up in four-state simulation
@@ -62,10 +64,18 @@ count step four-state bash scripts/four_state_sim.sh
 count step flow make ci-place "FLOW_OPENROAD=openroad -threads $flow_cores -no_init -exit"
 
 # Judge constraints and taps, and hold the placement to the floorplan targets
-step early signoff_verdict build/ci/early -j "$flow_cores" --early build/flow/global_place.odb &
+step early signoff_verdict "$config" build/ci/early -j "$flow_cores" --early build/flow/global_place.odb &
 early_job=$!
 count step floorplan make check-floorplan
 count wait "$early_job"
+
+# Check release 1.1's patched copy: its testbench, coverage and mutants, and
+# the four-state simulation of its RTL
+count step eco-source make eco-source
+step eco-function signoff_verdict "$eco_config" build/ci/eco_function -j "$flow_cores" --only lock,design,bench,coverage,mutants &
+eco_function_job=$!
+count step eco-four-state env FOUR_STATE_RTL=build/eco/src/rtl FOUR_STATE_OUT=build/four_state_eco bash scripts/four_state_sim.sh
+count wait "$eco_function_job"
 
 count wait "$function_job"
 

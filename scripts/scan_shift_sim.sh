@@ -3,9 +3,9 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/scan_sim_v
+out=${SCAN_OUT:-build/scan_sim_v}
 if [ "${SCAN_BREAK:-0}" = 1 ]; then
-    out=build/scan_sim_v/break
+    out=$out/break
 fi
 mkdir -p "$out"
 start=$(date +%s)
