@@ -177,8 +177,9 @@ the plan cycle by cycle. E1 to E7 are its findings.
      - bench run ``core_reset``
    * - E2
      - Each context has one read in flight, so at a fabric latency of L
-       cycles the sustained rate is at most 8 / (L + 3) reads a cycle, and
-       the gain over release 1.0 vanishes above L = 12.
+       cycles the sustained rate is at most 8 / (L + 3) reads a cycle (the
+       testbench measured 8 / (L + 10)), and the gain over release 1.0
+       vanishes at longer latencies (L of 6 or more, as measured).
      - medium
      - The plan states the peak rate and that bound, and the miss-heavy window
        that measures the figure uses a short latency.

@@ -449,12 +449,17 @@ registers, where release 1.0 had one AND gate.
 The walker's request register and the two entries together let a read leave
 in every cycle while ``arready`` is high. Release 1.0 held one address and
 dropped ``rd_req_ready`` while it waited, so the walker could send at most one
-read every second cycle. The gain is in the peak rate. Each context has one
-read in flight, and issues its next read about L + 3 cycles after the last,
-where L is the fabric's read latency in cycles, so the sustained rate is at
-most min(1, 8 / (L + 3)) reads a cycle in release 1.1 and min(0.5,
-8 / (L + 3)) in release 1.0. The two differ only while L is below 13 cycles,
-and after ``arready`` has been low, when queued reads leave in one burst.
+read every second cycle, 500 reads per 1,000 cycles. The gain is in the peak
+rate. Each context has one read in flight, so the contexts bound the
+sustained rate at 8 / (L + c) reads a cycle, where L is the fabric's read
+latency and c the cycles that a context spends between a beat and its next
+read. In the testbench's miss window (``miss_storm``: ``arready`` always high,
+latency 1 or 2 cycles) release 1.1 measured 675 reads per 1,000 cycles, and
+718 at a fixed latency of 1 cycle, so c is about 10 cycles. At that latency
+the read master no longer binds, and the rate can exceed 500 only with a
+master that sends a read in consecutive cycles. The ECO's goal asks for at
+least 600 in that window, against 500 for release 1.0. At a latency of 6
+cycles or more both releases give the same rate.
 
 The AXI read master is reset only when both synchronized resets are asserted.
 A core reset alone marks every outstanding read for discard, including both

@@ -88,12 +88,19 @@ $(ECO_FLOW)/eco_timing.inputs: $(ECO_FLOW)/route.odb flow-force
 $(ECO_FLOW)/eco_timing.odb: $(ECO_FLOW)/eco_timing.inputs
 	$(ECO_OPENROAD) -threads $(ROUTE_THREADS) -log $(ECO_FLOW)/logs/eco_timing.log eco/timing.tcl
 
-# Fill and the final database with the frozen flow's own stages
-$(ECO_FLOW)/fill.inputs: $(ECO_FLOW)/eco_timing.odb flow-force
-	$(call eco_inputs,flow/fill.tcl flow/backend_load.tcl constraints/func.sdc $(ECO_FLOW)/eco_timing.odb)
+# Route again the nets that the timing pass's routing left with violations
+$(ECO_FLOW)/eco_clean.inputs: $(ECO_FLOW)/eco_timing.odb flow-force
+	$(call eco_inputs,eco/clean.tcl flow/backend_load.tcl constraints/func.sdc $(ECO_FLOW)/eco_timing.odb)
+
+$(ECO_FLOW)/eco_clean.odb: $(ECO_FLOW)/eco_clean.inputs
+	$(ECO_OPENROAD) -threads $(ROUTE_THREADS) -log $(ECO_FLOW)/logs/eco_clean.log eco/clean.tcl
+
+# Fill, then the final database with the frozen flow's own stage
+$(ECO_FLOW)/fill.inputs: $(ECO_FLOW)/eco_clean.odb flow-force
+	$(call eco_inputs,eco/fill.tcl flow/backend_load.tcl constraints/func.sdc $(ECO_FLOW)/eco_clean.odb)
 
 $(ECO_FLOW)/fill.odb: $(ECO_FLOW)/fill.inputs
-	$(ECO_OPENROAD) -threads 4 -log $(ECO_FLOW)/logs/fill.log flow/fill.tcl
+	$(ECO_OPENROAD) -threads 4 -log $(ECO_FLOW)/logs/fill.log eco/fill.tcl
 
 $(ECO_FLOW)/final.inputs: $(ECO_FLOW)/fill.odb flow-force
 	$(call eco_inputs,flow/final.tcl flow/backend_load.tcl constraints/func.sdc $(ECO_FLOW)/fill.odb)
@@ -116,8 +123,12 @@ $(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.def $(ECO_FLOW)/klayout.lyt
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO_FLOW)/logs/gds.log
 	@if grep -q '^\[ERROR\]' $(ECO_FLOW)/logs/gds.log; then rm -f $@; echo "GDS merge failed"; exit 1; fi
 
-.PHONY: eco eco-views eco-views-commit
-eco: $(ECO_FLOW)/final.gds
+.PHONY: eco eco-frozen eco-views eco-views-commit
+eco: $(ECO_FLOW)/final.gds eco-frozen
+
+# List the start cells that the ECO removed or moved for sign-off's frozen check
+eco-frozen: $(ECO_FLOW)/final.odb
+	openroad -no_init -exit -log $(ECO_FLOW)/logs/frozen_except.log eco/frozen_except.tcl
 
 # Hand-off views of release 1.1, one corner a session
 ECO_VIEWS := $(ECO_FLOW)/views/stage2_checker_slow.lib $(ECO_FLOW)/views/stage2_checker_fast.lib

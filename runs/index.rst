@@ -211,3 +211,13 @@ measured.
      - 0
      - 17,105
      - :doc:`2026-12-22-clean-signoff`
+   * - release 1.1 read master ECO, first layout
+     - b9ef409 and the ECO stages committed with its record
+     - GDS (ECO), setup and hold missed
+     - -46.7
+     - -283.9
+     - -12.8
+     - 0
+     - 0
+     - not run
+     - :doc:`2026-12-22-read-master-eco`

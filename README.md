@@ -16,13 +16,22 @@ the walk cache on the east and the fault queue on the west (grey macros;
 flip-flops dark blue, other cells light blue, white where the rows hold only
 filler).
 
-The design is **signed off**: `signoff run signoff/stage2_checker.toml`
+Release 1.0 is **signed off**: `signoff run signoff/stage2_checker.toml`
 gave SIGNOFF PASS with `--record` (29 checks passed) and with `--release`
 (30 passed, nothing open) on the third layout, and the project's own clock,
 cell-share, scan-shift and four-state scripts passed
 (`runs/2026-12-22-clean-signoff.rst`). Not applicable, with sign-off's
 reasons: `frozen` (nothing is frozen), `antenna` (the kit has no antenna
 rules), `levels` (no hardened block), `faults` (no fault list).
+
+Release 1.1, the read master change made as an ECO on release 1.0's
+layout, is **not signed off**. Its patched RTL and testbench pass sign-off's
+bench, coverage and mutant checks, and the bench's `reads_per_kcycle` rose
+from 500 to 675, but the ECO's first full layout misses setup by 46.7 ps at
+SS (the `m_axi_ar*` outputs) and hold by 16.8 ps at SS and 12.8 ps at FF
+(the new entry's registers), on the flow's extraction
+(`runs/2026-12-22-read-master-eco.rst`). `signoff/pending` lists the open
+items.
 
 The RTL is frozen at commit 164d5ad (`runs/2026-12-22-rtl-freeze.rst`). The
 third layout was built from a fresh clone with an empty build folder, to GDS
@@ -62,22 +71,26 @@ come from the flow's own extraction and scripts, "sign-off" figures from
 | scan chains | eight | 8 chains, 24,341 flip-flops; shift simulation passed | `make scan-sim` |
 | four-state power-up | no unknown control output after reset | passed | `make four-state` |
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the commit tagged `v1.0`. It holds the frozen RTL, the
-constraints, the flow and the hand-off abstract and Liberty models in
-`views/` of the third layout. `make signoff` rebuilds it from a fresh clone
-(about 2 h 20 min to GDS with `ROUTE_THREADS=8`, then the views and the
-sign-off run); `make views` builds the GDS, LEF, Liberty at SS and FF,
-netlist, SPEF and SDC in `build/flow/views`.
+Tags do not travel with the branch, so each release is named by its commit.
 
-The release run, `signoff run signoff/stage2_checker.toml --release`, ran at
-commit 131ec0a (whose design files, flow and views are those of `v1.0`;
-later commits change only documents) on the layout built at 691dfdf:
-**SIGNOFF PASS**, 30 checks passed, the recorded figures matched (18 of 18).
-Its figures are the table's: setup +5.1 ps at SS, hold +4.1 ps at FF,
-clk insertion 337.8 ps at SS, skew 67.0 / 57.6 ps at SS / FF, IR drop 1.08%,
-0 DRC violations, die 68,900.1 um2. Nothing is open in `signoff/pending`.
+| release | commit | what changed | verdict | run |
+|---|---|---|---|---|
+| 1.0 | 876b760 (design, flow and views of 131ec0a) | the third layout | SIGNOFF PASS with `--record` (29 passed) and `--release` (30 passed, 18 of 18 recorded figures matched) | `runs/2026-12-22-clean-signoff.rst` |
+| 1.1 | not released | the AXI read master takes a read every cycle, as an ECO on 1.0's routed layout | not signed off: the first ECO layout misses setup and hold (see above) | `runs/2026-12-22-read-master-eco.rst` |
+
+Release 1.0 holds the frozen RTL, the constraints, the flow and the hand-off
+abstract and Liberty models in `views/` of the third layout. It stays
+buildable as it is: `make final` and `make views` rebuild it from a fresh
+clone (about 2 h 20 min to GDS with `ROUTE_THREADS=8`), and
+`signoff/stage2_checker.toml` judges it. Release 1.1 changes nothing of it.
+Its RTL and testbench changes are the patches in `eco/`, which
+`make eco-source` applies to a copy in `build/eco/src`; `make eco` runs the
+ECO's stages on release 1.0's final database and `make eco-views` writes its
+views, whose LEF and Liberty are committed in `views/1.1/`.
+`signoff/stage2_checker_eco.toml` judges the patched copy and the ECO's
+layout against the same limits, with a frozen table and its own goals.
 
 ## Known weaknesses
 
@@ -103,7 +116,11 @@ clk insertion 337.8 ps at SS, skew 67.0 / 57.6 ps at SS / FF, IR drop 1.08%,
   buffers and about 40 minutes; hold cells are 5.49% of the cell area.
 - The scan shift simulation is two-state and without delays, with `scan_en`
   held high, so it checks neither capture nor hold on the shift paths.
-- The AXI read master issues at most one read every second cycle.
+- Release 1.0's AXI read master issues at most one read every second cycle;
+  release 1.1 removes that limit.
+- Sign-off's RTL-to-netlist check of release 1.0 rests 30 of its 77,711
+  compare points, in `u_fault_queue.source_data_q`, on 20,000 random cycles
+  instead of a proof, as its own note says.
 - CI runs the function checks (without the goals, which need the routed die
   area), the four-state simulation, the flow through global placement, early
   sign-off and the floorplan check, in about 14 minutes at `CI_CORES=4`
