@@ -337,7 +337,8 @@ for name, inst in db_insts.items():
     if master.startswith(("DFF", "SDF")):
         db_registers[register_name(name)] = inst
     elif master.startswith("ICG"):
-        db_gates[re.sub(r"__split_\d+$", "", name)].append(inst)
+        # The tree stage names a gate's copies NAME_split_N
+        db_gates[re.sub(r"_split_\d+$", "", name)].append(inst)
 
 
 def output_net(inst, pin):
@@ -351,8 +352,7 @@ old_gate_by_key = {key: name for name, key in old.gate_key.items()}
 def db_net_for_old(net):
     """The database net that carries an old netlist net, or None."""
     if net in old.inputs:
-        bterm = block.findBTerm(net)
-        return bterm.getNet() if bterm else None
+        return port_input_net(net) if block.findBTerm(net) else None
     if net not in old.driver:
         return None
     name, pin = old.driver[net]
@@ -415,6 +415,18 @@ for key in changed:
 say(f"new registers: {len(new_flops)}, new clock gates: {len(new_gates)}")
 
 
+# Take an input port's signal behind its port buffer, so that the port
+# keeps its one buffer
+def port_input_net(port):
+    net = block.findBTerm(port).getNet()
+    loads = [it for it in net.getITerms() if it.getIoType() != "OUTPUT"]
+    if len(loads) == 1 and family(loads[0].getInst().getMaster().getName()) == "BUF":
+        for iterm in loads[0].getInst().getITerms():
+            if iterm.getIoType() == "OUTPUT":
+                return iterm.getNet()
+    return net
+
+
 # Build the changed cones, reusing every net whose cone the start netlist has
 realized = {}
 copied = 0
@@ -446,7 +458,7 @@ def realize(net):
             continue
         if name is None:
             if current in new.inputs:
-                realized[current] = block.findBTerm(current).getNet()
+                realized[current] = port_input_net(current)
                 stack.pop()
                 continue
             fail(f"net {current} has no driver in the new netlist")
@@ -527,6 +539,19 @@ for key in changed:
             iterm.disconnect()
         iterm.connect(source)
 say(f"cone cells copied: {copied}, nets reused from the start design: {reused}")
+
+# Give each start register the new netlist's full name where synthesis gave
+# it another suffix, so that sign-off pairs the two
+renamed = 0
+for name, (cell_type, pins) in new.cells.items():
+    if kind(cell_type) != "flop" or name in new_flops:
+        continue
+    inst = db_registers.get(register_name(name))
+    escaped = name.replace("[", "\\[").replace("]", "\\]")
+    if inst is not None and inst.getName() != escaped and register_name(inst.getName().replace("\\", "")) == register_name(name):
+        inst.rename(escaped)
+        renamed += 1
+say(f"registers renamed to the new netlist's names: {renamed}")
 
 # Plan the clock of each new register and clock gate. A register behind a
 # new gate hangs on that gate. Any other takes the clock net of a start
@@ -621,6 +646,106 @@ while pending:
         if net is not None and len(net.getITerms()) == 0 and len(net.getBTerms()) == 0:
             odb.dbNet_destroy(net)
     pending.extend(("net", net_name) for net_name in inputs)
+
+# Check the patched database against the new netlist: simulate both on the
+# same random values and compare every register input, clock-gate enable,
+# macro input and output port
+class DatabaseNetlist(Netlist):
+    def __init__(self, block):
+        self.cells = {}
+        self.inputs = set()
+        self.outputs = set()
+        self.port_net = {}
+        input_alias = {}
+        for bterm in block.getBTerms():
+            if bterm.getNet() is None:
+                continue
+            port = bterm.getName().replace("\\", "")
+            net_name = bterm.getNet().getName().replace("\\", "")
+            self.port_net[port] = net_name
+            if bterm.getIoType() == "INPUT":
+                input_alias[net_name] = port
+                self.inputs.add(port)
+        for inst in block.getInsts():
+            master = inst.getMaster()
+            if master.getType() in ("CORE_SPACER", "CORE_WELLTAP") or master.getName().startswith("TAPCELL"):
+                continue
+            pins = {}
+            for iterm in inst.getITerms():
+                if iterm.getSigType() in ("POWER", "GROUND") or iterm.getNet() is None:
+                    continue
+                net_name = iterm.getNet().getName().replace("\\", "")
+                pins[iterm.getMTerm().getName()] = input_alias.get(net_name, net_name)
+            self.cells[inst.getName().replace("\\", "")] = (master.getName(), pins)
+        self.driver = {}
+        self.loads = defaultdict(list)
+        for name, (cell_type, pins) in self.cells.items():
+            for pin, net in pins.items():
+                if pin in output_pins[cell_type]:
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads[net].append((name, pin))
+        self.gate_key = {name: "gate:" + name for name, (t, p) in self.cells.items() if kind(t) == "gate"}
+        self.hashes = {}
+
+
+patched = DatabaseNetlist(block)
+
+
+def input_alias_of(netlist, net_name):
+    return next((port for port, net in netlist.port_net.items() if net == net_name and port in netlist.inputs), net_name)
+
+
+new_registers = register_cells(new)
+new_gate_by_key = {key: name for name, key in new.gate_key.items()}
+new_gate_by_inst = {inst.getName(): name for name, inst in new_gates.items()}
+mismatches = []
+checked = 0
+for name, (cell_type, pins) in patched.cells.items():
+    target = None
+    if kind(cell_type) == "flop":
+        base = register_name(name)
+        match = [n for n in (new_registers.get(base),) if n]
+        if not match:
+            mismatches.append(f"register {name} is not in the new netlist")
+            continue
+        target = (pins.get("D"), new.cells[match[0]][1]["D"])
+    elif kind(cell_type) == "gate":
+        base = re.sub(r"_split_\d+$", "", name)
+        base = re.sub(r"__split_\d+$", "", base)
+        if base in new_gate_by_inst:
+            new_name = new_gate_by_inst[base]
+        elif base in old.gate_key and old.gate_key[base] in new_gate_by_key:
+            new_name = new_gate_by_key[old.gate_key[base]]
+        else:
+            mismatches.append(f"clock gate {name} has no partner in the new netlist")
+            continue
+        target = (pins.get("ENA"), new.cells[new_name][1]["ENA"])
+    elif kind(cell_type) == "boundary" and cell_type.startswith("fake"):
+        for pin, net in pins.items():
+            if pin in output_pins[cell_type] or pin in ("clk",):
+                continue
+            checked += 1
+            if patched.net_hash(net) != new.net_hash(new.cells[name][1][pin]):
+                mismatches.append(f"macro input {name}/{pin}")
+        continue
+    else:
+        continue
+    checked += 1
+    if target[0] is None or patched.net_hash(target[0]) != new.net_hash(target[1]):
+        mismatches.append(f"{name} input differs")
+for port in new.outputs:
+    if port.startswith("scan_out"):
+        continue
+    checked += 1
+    net_name = patched.port_net[port]
+    if patched.net_hash(input_alias_of(patched, net_name)) != new.net_hash(port):
+        mismatches.append(f"output {port} differs")
+say(f"check: {checked} endpoints of the patched database compared with the new netlist, {len(mismatches)} differ")
+if mismatches:
+    for line in mismatches[:20]:
+        say(f"  {line}")
+    fail("the patched database does not match the new netlist")
 
 say(f"cells added: {len(added)} (registers {len(new_flops)}, clock gates {len(new_gates)}, logic {len(added) - len(new_flops) - len(new_gates)})")
 say(f"cells removed: {len(removed_cells)}")

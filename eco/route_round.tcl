@@ -83,21 +83,48 @@ proc eco_route {start_file report_file} {
     if {$cells_changed > 0 && ![llength $nets]} {
         error "eco route: $cells_changed cells changed but no net is listed for routing"
     }
+    # Global routing in incremental mode takes only the nets that change in
+    # this session, so each listed net is built again here: a fresh net takes
+    # over its pins and ports, and the old one is destroyed.
     set list_file [open [file rootname $report_file]_nets.txt w]
+    set names {}
     foreach {net reason} $nets {
-        puts $list_file "[$net getName] $reason"
+        set name [$net getName]
+        puts $list_file "$name $reason"
+        lappend names $name
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
-        set iterm [lindex [$net getITerms] 0]
-        if {$iterm ne ""} {
+        set sig_type [$net getSigType]
+        $net rename ${name}_eco_old
+        set fresh [odb::dbNet_create $block $name]
+        $fresh setSigType $sig_type
+        foreach iterm [$net getITerms] {
             $iterm disconnect
-            $iterm connect $net
+            $iterm connect $fresh
         }
+        foreach bterm [$net getBTerms] {
+            $bterm disconnect
+            $bterm connect $fresh
+        }
+        odb::dbNet_destroy $net
     }
     close $list_file
-    puts "eco route: [expr {[llength $nets] / 2}] nets listed in [file rootname $report_file]_nets.txt"
+    puts "eco route: [llength $names] nets listed in [file rootname $report_file]_nets.txt"
     global_route -end_incremental -congestion_report_file [file rootname $report_file]_congestion.rpt
+
+    # Stop on a listed net that global routing left without guides, since the
+    # router skips such a net without a violation
+    set unguided {}
+    foreach name $names {
+        set net [$block findNet $name]
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+            lappend unguided $name
+        }
+    }
+    if {[llength $unguided]} {
+        error "eco route: [llength $unguided] listed nets have no guides, such as [lrange $unguided 0 4]"
+    }
 
     # Where the router finds a pin without an access point (DRT-1231), remove
     # the wires of every net on that pin's cell and route again. After three
@@ -134,9 +161,10 @@ proc eco_route {start_file report_file} {
             if {$inst eq "NULL"} {
                 error "eco route: $pin names no instance"
             }
+            # Leave the clock nets, whose routes the tree's timing rests on
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getWire] ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                if {$net ne "NULL" && [$net getWire] ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
                     odb::dbWire_destroy [$net getWire]
                     incr cleared
                 }

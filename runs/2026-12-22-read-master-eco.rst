@@ -176,14 +176,84 @@ The next run must place entry 1 beside entry 0 and hang its gate copies on
 the clock nets of entry 0's gate, keep clock nets out of the DRT-1231
 rounds, and repair hold and setup once more after the cleanup route.
 
-Not run or open
----------------
+Sign-off of the first layout
+----------------------------
 
-- ``signoff run signoff/stage2_checker_eco.toml`` ran on this layout without
-  ``--record`` (see the README for its verdict); ``make signoff`` from a
-  clean clone and ``make release`` were not run for release 1.1.
-- Gate-level simulation of the patched bench ran only inside that sign-off
-  run.
-- The netlist patch decides which endpoints changed by random simulation.
-  Sign-off's equivalence check of the ECO layout against the patched netlist
-  is the proof.
+``signoff run signoff/stage2_checker_eco.toml --out build/signoff/eco_full
+-j 11`` ran on this layout without ``--record``. Passed: lock, rebuilt, size,
+structure, crossings, bench (15 of 15, figure 675), design, coverage,
+mutants, placement, corners, grid and drc (sampled windows). N/A: antenna.
+Failed::
+
+   FAIL  frozen       7 of 8 items passed
+           fail listed: 1 frozen.except names that match no change: FILLER*
+   FAIL  equiv        4 of 6 items passed
+           fail registers: 89 of 24396 registers' next states differ from the synthesised netlist
+   FAIL  gatesim      12 of 24 items passed
+           fail final/test=workload: ... BENCH FAIL axi_memory cycle 619: arid 1 reused while its read is outstanding
+   FAIL  parasitics   0 of 3 items passed
+           fail SS: 952 of 104803 loaded nets have no or partial parasitics (unrouted or open?)
+   FAIL  electrical   12 of 13 items passed
+           fail port_buffers: 2 ports meet logic with no buffer or pad between: m_axi_arready, m_axi_rvalid
+   FAIL  slack        28 of 36 items passed
+           fail setup/func/SS: -0.008482 ns ... to u_walker.verdict_q[21]$_DFFE_PP_/D
+           fail output_setup/func/SS: -0.043645 ns ... to m_axi_arsize[1]
+           fail hold/func/SS: -0.016822 ns ... to u_read_master.araddr1_q[41]$_DFFE_PP_/D
+   FAIL  lvs          6 of 7 items passed
+           fail opens: 952 of 105277 nets open
+
+The frozen table's one miss was its own ``FILLER*`` entry (sign-off does not
+compare filler). With it, ports, pins, pin order, outline, the M8 and M9
+mesh and placement held, with 777 listed removals and moves.
+
+The route stage left 954 new nets without wires (counted afterwards in
+``route.odb``): its incremental global route gave them no guides, and the
+router skips a net without guides, so it reported 0 violations. The stage
+must count the listed nets without guides and stop, as its list check
+stops on an empty list.
+
+The equivalence and gate-level failures show a logic fault in the copied
+cones: the walker's read request registers and entry 0's address registers
+take the wrong next state, and the AXI ID of an outstanding read is reused.
+Register ``u_read_master.araddr_q[3]`` kept release 1.0's instance name,
+whose synthesis suffix (``$_SDFFCE_PP0P_``) differs from the patched
+netlist's (``$_DFFE_PP_``), so sign-off found no partner for it. The
+netlist patch reused the port nets of ``m_axi_arready`` and
+``m_axi_rvalid`` themselves, not the nets behind their port buffers.
+
+Fixes after the run
+-------------------
+
+The ECO's stages were changed after this run and have not run in full since.
+
+- The netlist patch matched a clock gate's copies by stripping
+  ``__split_N`` from their names, but the tree stage names them
+  ``NAME_split_N``, so only the first copy of each changed gate took the new
+  enable (``_135627_`` kept three copies, ``_135721_`` six, on the old
+  enable). This is the fault behind equiv and gatesim. The patch now strips
+  ``_split_N``.
+- The patch now ends with its own check: it simulates the patched database
+  and the new netlist on the same values and compares all 30,525 register
+  inputs, clock-gate enables, macro inputs and outputs, and writes no
+  database when one differs. With the fix it reported 0 differences; with
+  the old matching put back in a copy of the script it reported 9 (the nine
+  gate copies) and stopped.
+- Input ports are taken behind their port buffers, and start registers
+  whose synthesis suffix changed take the new netlist's names (2 of them).
+- The routing round builds every listed net again inside the incremental
+  session, so that global routing gives it guides, and stops when a listed
+  net has none. The DRT-1231 rounds leave clock nets alone.
+
+Still to do before the next full run: place entry 1 beside entry 0 and hang
+its gate copies on the clock nets of entry 0's gate, and repair once more
+after the cleanup route.
+
+Not run
+-------
+
+- ``make signoff`` from a clean clone and ``make release`` were not run for
+  release 1.1, and the ECO's figures are not recorded in
+  ``runs/signoff.csv``.
+- Frozen has not run again with the corrected table.
+- The netlist patch decides which endpoints changed by random simulation;
+  sign-off's equivalence check is the proof, and it failed as above.

@@ -213,7 +213,7 @@ measured.
      - :doc:`2026-12-22-clean-signoff`
    * - release 1.1 read master ECO, first layout
      - b9ef409 and the ECO stages committed with its record
-     - GDS (ECO), setup and hold missed
+     - sign-off (ECO), FAIL
      - -46.7
      - -283.9
      - -12.8

@@ -72,7 +72,7 @@ count wait "$early_job"
 # Check release 1.1's patched copy: its testbench, coverage and mutants, and
 # the four-state simulation of its RTL
 count step eco-source make eco-source
-step eco-function signoff_verdict "$eco_config" build/ci/eco_function -j "$flow_cores" --only lock,design,bench,coverage,mutants &
+step eco-function signoff_verdict "$eco_config" build/ci/eco_function -j "$cores" --only lock,design,bench,coverage,mutants &
 eco_function_job=$!
 count step eco-four-state env FOUR_STATE_RTL=build/eco/src/rtl FOUR_STATE_OUT=build/four_state_eco bash scripts/four_state_sim.sh
 count wait "$eco_function_job"

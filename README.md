@@ -27,11 +27,12 @@ rules), `levels` (no hardened block), `faults` (no fault list).
 Release 1.1, the read master change made as an ECO on release 1.0's
 layout, is **not signed off**. Its patched RTL and testbench pass sign-off's
 bench, coverage and mutant checks, and the bench's `reads_per_kcycle` rose
-from 500 to 675, but the ECO's first full layout misses setup by 46.7 ps at
-SS (the `m_axi_ar*` outputs) and hold by 16.8 ps at SS and 12.8 ps at FF
-(the new entry's registers), on the flow's extraction
-(`runs/2026-12-22-read-master-eco.rst`). `signoff/pending` lists the open
-items.
+from 500 to 675. The ECO's first layout failed sign-off: 952 new nets were
+left unrouted, 89 registers of the walker's read path and the read master
+take a wrong next state (equiv, and every gate-level run), two ports reach
+new logic without their buffers, and setup, hold and clock insertion miss
+(`runs/2026-12-22-read-master-eco.rst`). `signoff/pending` lists each item
+with its figure.
 
 The RTL is frozen at commit 164d5ad (`runs/2026-12-22-rtl-freeze.rst`). The
 third layout was built from a fresh clone with an empty build folder, to GDS
@@ -78,7 +79,7 @@ Tags do not travel with the branch, so each release is named by its commit.
 | release | commit | what changed | verdict | run |
 |---|---|---|---|---|
 | 1.0 | 876b760 (design, flow and views of 131ec0a) | the third layout | SIGNOFF PASS with `--record` (29 passed) and `--release` (30 passed, 18 of 18 recorded figures matched) | `runs/2026-12-22-clean-signoff.rst` |
-| 1.1 | not released | the AXI read master takes a read every cycle, as an ECO on 1.0's routed layout | not signed off: the first ECO layout misses setup and hold (see above) | `runs/2026-12-22-read-master-eco.rst` |
+| 1.1 | not released | the AXI read master takes a read every cycle, as an ECO on 1.0's routed layout | not signed off: the first ECO layout fails sign-off (see above) | `runs/2026-12-22-read-master-eco.rst` |
 
 Release 1.0 holds the frozen RTL, the constraints, the flow and the hand-off
 abstract and Liberty models in `views/` of the third layout. It stays
@@ -134,7 +135,7 @@ layout against the same limits, with a frozen table and its own goals.
 
 | command | what it does |
 |---|---|
-| `make check` | what CI runs: the bench, coverage and mutants through sign-off beside the four-state simulation and the flow through global placement, then early sign-off of the constraints and the floorplan check |
+| `make check` | what CI runs: the bench, coverage and mutants through sign-off beside the four-state simulation and the flow through global placement, then early sign-off of the constraints and the floorplan check, then the same function checks and four-state simulation on release 1.1's patched copy |
 | `make bench` | the testbench runs through `signoff` |
 | `make synth`, `make floorplan`, `make place` | the flow to each stage; a stage reruns only when the content of its inputs changes |
 | `make four-state` | the four-state power-up simulation in Icarus |
@@ -146,8 +147,10 @@ layout against the same limits, with a frozen table and its own goals.
 | `make clock-report`, `make cell-shares` | clock insertion, skew and macro clock arrival at each corner; hold-cell area, SLVT share and utilization |
 | `make model` | the protocol models (outside CI; needs `rumur`) |
 | `make runs/placed.png`, `make runs/routed.png` | the layout pictures, drawn from the placed and the final database |
-| `make signoff` | every stage to GDS and the views, then the full sign-off run with `--record` beside the project's clock, cell-share, scan and four-state scripts (hours, outside CI) |
-| `make release` | the sign-off run with the release bars, after `make signoff` |
+| `make eco-source`, `make eco-bench` | the patched copy of release 1.1 in `build/eco/src`; its bench, coverage and mutants through `signoff/stage2_checker_eco.toml` |
+| `make eco`, `make eco-views` | the ECO's stages on release 1.0's final database, to GDS in `build/eco/flow`, and its views; `make eco-views-commit` copies the LEF and Liberty into `views/1.1/` |
+| `make signoff` | both releases to GDS and their views, then the full sign-off run of each with `--record` beside the project's clock, cell-share, scan and four-state scripts on each layout (hours, outside CI) |
+| `make release` | both sign-off runs with the release bars, after `make signoff` |
 
 The test command is `make check` (CI calls it through `.ci/run`).
 
