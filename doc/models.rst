@@ -211,6 +211,19 @@ verifier takes about 2 minutes more, most of it in the compiler.
 
 Neither model found a counterexample in the protocol as decided.
 
+Release 1.1 read master
+-----------------------
+
+Release 1.1 gives the read master a second address entry, so that the walker
+can send a read in every cycle. Each context still has at most one read in
+flight, reads of different contexts may still return in any order, and a
+core reset still discards every read taken before it, so neither model
+changed and neither was run again for release 1.1. The message model takes
+a read as issued on its context's ID when the walker sends it, with no
+address channel in between, and the pipeline model has no AXI read port, so
+neither sees the address entries. The patched testbench's ``core_reset`` run
+covers both entries held at a core reset.
+
 Deliberate faults
 -----------------
 

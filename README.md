@@ -119,13 +119,22 @@ layout against the same limits, with a frozen table and its own goals.
   held high, so it checks neither capture nor hold on the shift paths.
 - Release 1.0's AXI read master issues at most one read every second cycle;
   release 1.1 removes that limit.
+- Release 1.1's netlist patch finds the changed registers, and checks the
+  patched database, by simulating both netlists on 2,048 random values per
+  register, port and macro output; only sign-off's equivalence check proves
+  the result. Because the walker's read arbiter and state registers read
+  `rd_req_ready`, the patch copies about 1,000 cells, not only the read
+  master's.
+- Release 1.1's ECO stages were changed after their first full run (clock-gate
+  copies, unrouted new nets, port buffers) and have not run in full since;
+  entry 1's placement and clock hookup still give it a late clock.
 - Sign-off's RTL-to-netlist check of release 1.0 rests 30 of its 77,711
   compare points, in `u_fault_queue.source_data_q`, on 20,000 random cycles
   instead of a proof, as its own note says.
 - CI runs the function checks (without the goals, which need the routed die
   area), the four-state simulation, the flow through global placement, early
   sign-off and the floorplan check, in about 14 minutes at `CI_CORES=4`
-  (`runs/2026-12-22-ci-time.rst`); the layout checks run only in
+  (`runs/2026-12-22-ci-time.rst`), and with release 1.1's patched copy added, 927 s at the default 8 cores (all 8 steps passed); the layout checks run only in
   `make signoff`.
 - `write_timing_model` leaves every derate out; `flow/views.tcl` adds them
   to each arc afterwards from the flat block's own timing
