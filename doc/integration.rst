@@ -438,6 +438,16 @@ derate of 1.0 at the top, so that it is not derated twice::
 ``make views-check`` holds 92 arcs of each model to the flat block's own
 timing at the same corner, within 1% or 0.5 ps.
 
+Release 1.1 changes no pin. Its abstract (``views/1.1/stage2_checker.lef``)
+is byte for byte release 1.0's, since the ECO kept the outline, the pins and
+their order and the supply mesh. Its Liberty models
+(``views/1.1/stage2_checker_slow.lib`` and ``_fast.lib``) differ: the
+``m_axi_ar*`` outputs now leave through one gate that selects between the
+two address entries, and ``m_axi_arready`` and ``m_axi_rvalid`` reach new
+logic, so their arcs move, and so do the arcs of other ports whose paths
+the repair rounds resized. Take the 1.1 models with the 1.1 GDS
+(``build/eco/flow/final.gds``) and netlist (``make eco eco-views``).
+
 The SRAM macros have no layout in the PDK, and the GDS holds them as empty
 cells of the PDK macro names. Your stream-out must find their layout, or leave
 them as the same black boxes.

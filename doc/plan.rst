@@ -741,16 +741,32 @@ read arbiter and state registers read ``rd_req_ready``, their cones are part
 of the change, not only the read master's.
 
 The new registers are scan flip-flops of the same drive as synthesis chose.
-The 49 registers of entry 1 hang on a new clock gate, split like its
-neighbours into copies of at most 13 registers, each copy placed at the centre
-of its registers and clocked from the nearest clock-gate net of ``clk``.
-The other new registers sit beside ``arvalid_q`` on its leaf, which the tree
-timed for the read master's port registers. Each new register is stitched in
-ahead of the nearest ``clk`` register in a chain whose length then stays
-within the spread that the eight chains had before (3 flip-flops).
+A register of entry 1 (``NAME1_q``) has a twin in the start layout, the
+register of entry 0 that holds the same field (``NAME_q``). It is put beside
+its twin, and the new clock gate of entry 1 is split like entry 0's gate:
+one copy beside each copy of entry 0's gate, on the same clock net and scan
+enable, driving the twins' partners (12 or 13 registers each). Both entries
+then see the same clock arrival and the same wires to the ``m_axi_ar*``
+outputs, which they share through one gate. The six other new registers sit
+beside ``arvalid_q`` on its leaf, which the tree timed for the read master's
+port registers.
 
-New cells are placed at the centre of the cells that they connect to, and
-legalized with every start cell locked. Slew, setup and hold are then
-repaired with the margins of release 1.0's routed stages (slew and
-capacitance 15%, setup and hold 4 ps), the changed nets are routed, and a
-second repair runs on the ECO's own extraction.
+The new registers are shared among the eight chains so that every chain ends
+at the same length, give or take one; each chain takes its share as one run,
+inserted ahead of its register nearest to the new registers and ordered by
+nearest neighbour, so that only the run's two ends make long links. A link
+longer than 20 um gets a buffer beside its driver, so that the driving
+register sees one small load rather than the wire.
+
+The other new cells are first put at the centre of the placed cells that
+they connect to, then settled where the squared length of their nets is
+least (each net's pins pulling with 1/(pins - 1)), and legalized with every
+start cell locked. Slew, setup and hold are then repaired with the margins of
+release 1.0's routed stages (slew and capacitance 15%, setup and hold 4 ps),
+on placement estimates for every net, and the nets that differ from the start
+layout are routed. A timing pass repairs again on the ECO's own extraction
+and routes what it changed, and a fix round repeats that once on the timing
+pass's extraction, by sizing and threshold swaps only, since rebuffering on
+the routed database fails in OpenROAD (record *Release 1.1: second read master ECO layout*), and a last stage gives cells on the worst path the SLVT master of the same footprint, which changes no wire. A cleanup stage routes
+again any net that the router left with a violation; fill and the final
+database follow, with release 1.0's own final stage.

@@ -1,13 +1,13 @@
 # ECO routing cleanup
 
 source flow/backend_load.tcl
-open_stage eco_timing
+open_stage eco_fix
 set block [ord::get_db_block]
 
 # Route again, from new guides, every net that the router left with a
 # violation, since its own repair passes stopped at the same count
 foreach round {1 2 3} {
-    set report $flow_dir/reports/[expr {$round == 1 ? "eco_timing_drc.rpt" : "clean_drc_[expr {$round - 1}].rpt"}]
+    set report $flow_dir/reports/[expr {$round == 1 ? "eco_fix_drc.rpt" : "clean_drc_[expr {$round - 1}].rpt"}]
     set nets {}
     set file [open $report]
     foreach line [split [read $file] "\n"] {

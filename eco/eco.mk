@@ -88,16 +88,30 @@ $(ECO_FLOW)/eco_timing.inputs: $(ECO_FLOW)/route.odb flow-force
 $(ECO_FLOW)/eco_timing.odb: $(ECO_FLOW)/eco_timing.inputs
 	$(ECO_OPENROAD) -threads $(ROUTE_THREADS) -log $(ECO_FLOW)/logs/eco_timing.log eco/timing.tcl
 
-# Route again the nets that the timing pass's routing left with violations
-$(ECO_FLOW)/eco_clean.inputs: $(ECO_FLOW)/eco_timing.odb flow-force
-	$(call eco_inputs,eco/clean.tcl flow/backend_load.tcl constraints/func.sdc $(ECO_FLOW)/eco_timing.odb)
+# One more repair and routing round on the timing pass's extraction
+$(ECO_FLOW)/eco_fix.inputs: $(ECO_FLOW)/eco_timing.odb flow-force
+	$(call eco_inputs,eco/fix.tcl eco/route_round.tcl flow/clock_lib.tcl flow/backend_load.tcl constraints/func.sdc $(ECO_FLOW)/eco_timing.odb)
+
+$(ECO_FLOW)/eco_fix.odb: $(ECO_FLOW)/eco_fix.inputs
+	$(ECO_OPENROAD) -threads $(ROUTE_THREADS) -log $(ECO_FLOW)/logs/eco_fix.log eco/fix.tcl
+
+# Route again the nets that the last routing round left with violations
+$(ECO_FLOW)/eco_clean.inputs: $(ECO_FLOW)/eco_fix.odb flow-force
+	$(call eco_inputs,eco/clean.tcl flow/backend_load.tcl constraints/func.sdc $(ECO_FLOW)/eco_fix.odb)
 
 $(ECO_FLOW)/eco_clean.odb: $(ECO_FLOW)/eco_clean.inputs
 	$(ECO_OPENROAD) -threads $(ROUTE_THREADS) -log $(ECO_FLOW)/logs/eco_clean.log eco/clean.tcl
 
+# Threshold swaps on the worst paths, which change no wire
+$(ECO_FLOW)/eco_swap.inputs: $(ECO_FLOW)/eco_clean.odb flow-force
+	$(call eco_inputs,eco/swap.tcl flow/clock_lib.tcl flow/backend_load.tcl constraints/func.sdc $(ECO_FLOW)/eco_clean.odb $(ECO_FLOW)/eco_fix.spef)
+
+$(ECO_FLOW)/eco_swap.odb: $(ECO_FLOW)/eco_swap.inputs
+	$(ECO_OPENROAD) -threads 4 -log $(ECO_FLOW)/logs/eco_swap.log eco/swap.tcl
+
 # Fill, then the final database with the frozen flow's own stage
-$(ECO_FLOW)/fill.inputs: $(ECO_FLOW)/eco_clean.odb flow-force
-	$(call eco_inputs,eco/fill.tcl flow/backend_load.tcl constraints/func.sdc $(ECO_FLOW)/eco_clean.odb)
+$(ECO_FLOW)/fill.inputs: $(ECO_FLOW)/eco_swap.odb flow-force
+	$(call eco_inputs,eco/fill.tcl flow/backend_load.tcl constraints/func.sdc $(ECO_FLOW)/eco_swap.odb)
 
 $(ECO_FLOW)/fill.odb: $(ECO_FLOW)/fill.inputs
 	$(ECO_OPENROAD) -threads 4 -log $(ECO_FLOW)/logs/fill.log eco/fill.tcl
@@ -140,3 +154,9 @@ $(ECO_FLOW)/views/stage2_checker_%.lib: $(ECO_FLOW)/final.odb flow/views.tcl flo
 eco-views-commit: $(ECO_VIEWS)
 	mkdir -p views/1.1
 	cp $(ECO_FLOW)/views/stage2_checker.lef $(ECO_VIEWS) views/1.1/
+
+# Draw the ECO's layout with the cells that release 1.0 lacks in red
+runs/eco.png: $(ECO_FLOW)/final.odb scripts/layout_boxes.tcl scripts/layout_picture.py
+	PICTURE_ODB=$< PICTURE_START=$(ECO_START) PICTURE_BOXES=$(ECO_FLOW)/reports/eco_boxes.txt \
+		openroad -no_init -exit scripts/layout_boxes.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(ECO_FLOW)/reports/eco_boxes.txt $@ eco

@@ -165,6 +165,25 @@ def balanced(value):
     return PATTERNS // 50 < ones < PATTERNS - PATTERNS // 50
 
 
+# Random values can miss a difference that needs many inputs to line up, such
+# as a walker state that reads rd_req_ready only with one state bit set: the
+# first netlist patch judged 25 of the walker's registers unchanged that way,
+# and sign-off's equivalence check found them. Each net's support, the set of
+# named sources in its cone, is therefore compared as well: an endpoint whose
+# support differs has changed, and a start net is reused only with the same
+# support as well as the same values. Supports are bit masks over one index
+# of source names shared by all netlists.
+support_index = {}
+
+
+def support_bit(key):
+    index = support_index.get(key)
+    if index is None:
+        index = len(support_index)
+        support_index[key] = index
+    return 1 << index
+
+
 class Netlist:
     def __init__(self, path):
         self.cells, self.inputs, self.outputs = read_netlist(path)
@@ -192,6 +211,7 @@ class Netlist:
                              if kind(self.cells[load][0]) == "flop")
             self.gate_key[name] = "gate:" + hashlib.sha1(" ".join(clocked).encode()).hexdigest()[:16]
         self.hashes = {}
+        self.supports = {}
 
     def source_key(self, name, pin):
         cell_type = self.cells[name][0]
@@ -247,6 +267,48 @@ class Netlist:
             stack.pop()
         return hashes[net]
 
+    def net_support(self, net):
+        """The named sources in a net's cone, as a bit mask. Constants and
+        clock-gate outputs count as none."""
+        supports = self.supports
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in supports:
+                stack.pop()
+                continue
+            if current not in self.driver:
+                if current in self.inputs:
+                    supports[current] = support_bit("port:" + current)
+                elif current in ("1'h0", "1'b0", "1'h1", "1'b1"):
+                    supports[current] = 0
+                else:
+                    supports[current] = support_bit("undriven:" + current)
+                stack.pop()
+                continue
+            name, pin = self.driver[current]
+            cell_type, pins = self.cells[name]
+            if kind(cell_type) != "logic":
+                key = self.source_key(name, pin)
+                supports[current] = 0 if key.startswith(("const:", "gate:")) else support_bit(key)
+                stack.pop()
+                continue
+            inputs = [n for p, n in pins.items() if n != current and p not in output_pins[cell_type]]
+            missing = [n for n in inputs if n not in supports]
+            if missing:
+                stack.extend(missing)
+                continue
+            value = 0
+            for n in inputs:
+                value |= supports[n]
+            supports[current] = value
+            stack.pop()
+        return supports[net]
+
+    def net_key(self, net):
+        """Values and support of a net, which the patch compares."""
+        return (self.net_hash(net), self.net_support(net))
+
     def endpoints(self):
         points = {}
         for name, (cell_type, pins) in self.cells.items():
@@ -257,9 +319,9 @@ class Netlist:
                     if pin in ("CLK", "clk", "SE"):
                         continue
                     key = self.source_key(name, pin) if kind(cell_type) != "boundary" else f"cell:{name}/{pin}"
-                    points[key] = (name, pin, self.net_hash(net))
+                    points[key] = (name, pin, self.net_key(net))
         for port in self.outputs:
-            points["out:" + port] = (None, port, self.net_hash(port))
+            points["out:" + port] = (None, port, self.net_key(port))
         return points
 
 
@@ -301,6 +363,7 @@ if old_only:
         for net, loads in new.loads.items():
             new.loads[net] = [(renamed if load == full else load, pin) for load, pin in loads]
         new.hashes.clear()
+        new.supports.clear()
         say(f"register {b} of the new netlist is {a} of the start netlist, merged the other way")
         del new_signatures[b]
 
@@ -312,6 +375,8 @@ say(f"endpoints: {len(old_points)} old, {len(new_points)} new")
 
 # Compare the endpoints
 changed = sorted(key for key in new_points if key not in old_points or old_points[key][2] != new_points[key][2])
+by_support = [key for key in changed if key in old_points and old_points[key][2][0] == new_points[key][2][0]]
+say(f"endpoints with equal values but another support: {len(by_support)}")
 removed = sorted(key for key in old_points if key not in new_points)
 say(f"changed or new endpoints: {len(changed)}")
 for key in changed:
@@ -465,7 +530,10 @@ def realize(net):
         # Reuse a net of the start netlist with the same cone
         if value in old_by_hash and balanced(value):
             db_net = None
+            support = new.net_support(current)
             for candidate in old_by_hash[value]:
+                if old.net_support(candidate) != support:
+                    continue
                 db_net = db_net_for_old(candidate)
                 if db_net is not None:
                     break
@@ -649,7 +717,7 @@ while pending:
 
 # Check the patched database against the new netlist: simulate both on the
 # same random values and compare every register input, clock-gate enable,
-# macro input and output port
+# macro input and output port, by values and by support
 class DatabaseNetlist(Netlist):
     def __init__(self, block):
         self.cells = {}
@@ -687,6 +755,7 @@ class DatabaseNetlist(Netlist):
                     self.loads[net].append((name, pin))
         self.gate_key = {name: "gate:" + name for name, (t, p) in self.cells.items() if kind(t) == "gate"}
         self.hashes = {}
+        self.supports = {}
 
 
 patched = DatabaseNetlist(block)
@@ -726,20 +795,20 @@ for name, (cell_type, pins) in patched.cells.items():
             if pin in output_pins[cell_type] or pin in ("clk",):
                 continue
             checked += 1
-            if patched.net_hash(net) != new.net_hash(new.cells[name][1][pin]):
+            if patched.net_key(net) != new.net_key(new.cells[name][1][pin]):
                 mismatches.append(f"macro input {name}/{pin}")
         continue
     else:
         continue
     checked += 1
-    if target[0] is None or patched.net_hash(target[0]) != new.net_hash(target[1]):
+    if target[0] is None or patched.net_key(target[0]) != new.net_key(target[1]):
         mismatches.append(f"{name} input differs")
 for port in new.outputs:
     if port.startswith("scan_out"):
         continue
     checked += 1
     net_name = patched.port_net[port]
-    if patched.net_hash(input_alias_of(patched, net_name)) != new.net_hash(port):
+    if patched.net_key(input_alias_of(patched, net_name)) != new.net_key(port):
         mismatches.append(f"output {port} differs")
 say(f"check: {checked} endpoints of the patched database compared with the new netlist, {len(mismatches)} differ")
 if mismatches:

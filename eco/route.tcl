@@ -6,11 +6,14 @@ source eco/route_round.tcl
 open_stage place
 set start_layout $::env(ECO_START)
 
-# Time the start nets on the start layout's parasitics
-foreach corner {slow fast} {
-    read_spef -corner $corner [file rootname $start_layout].spef
-}
-report_stage_timing "Timing after placement, start nets extracted"
+# Time every net on placement estimates. The start layout's extraction would
+# leave the new nets without wires, and repair would then see neither their
+# length nor the loads they add to start nets (the first ECO layout lost
+# 183 ps at SS between repair on those parasitics and its routed extraction).
+# Release 1.0's routed layout reads +7.1 ps setup at SS and -2.0 ps hold at
+# FF on these estimates.
+estimate_parasitics -placement
+report_stage_timing "Timing after placement, placement estimates"
 
 # Repair and route what changed
 global_route -start_incremental

@@ -9,7 +9,8 @@ with the sources of commit b9ef409 and the stages as committed with this
 record, on a release 1.0 database that ``make final`` rebuilt from an empty
 build folder (its final timing repeated release 1.0's: setup +5.1 ps at SS,
 hold +4.1 ps at FF, and its views equal the committed ones byte for byte).
-The ECO's layout does not sign off yet.
+The ECO's layout does not sign off yet. The record *Release 1.1: second
+read master ECO layout* covers the next layout.
 
 Patch
 -----

@@ -4,6 +4,20 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set out [open $::env(PICTURE_BOXES) w]
 
+# With PICTURE_START, cells that the start layout lacks are drawn as eco
+set start_names {}
+if {[info exists ::env(PICTURE_START)]} {
+    set start_db [odb::dbDatabase_create]
+    odb::read_db $start_db $::env(PICTURE_START)
+    foreach inst [[[$start_db getChip] getBlock] getInsts] {
+        dict set start_names [$inst getName] 1
+    }
+    odb::dbDatabase_destroy $start_db
+    if {![dict size $start_names]} {
+        error "layout_boxes: $::env(PICTURE_START) holds no cells"
+    }
+}
+
 # Write the die, then every instance by kind
 set die [$block getDieArea]
 puts $out "die [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]"
@@ -14,7 +28,10 @@ foreach inst [$block getInsts] {
     }
     set box [$inst getBBox]
     set name [$master getName]
-    if {[$master isBlock]} {
+    if {[dict size $start_names] && ![dict exists $start_names [$inst getName]] && ![$master isBlock]
+        && ![string match "FILLER*" $name] && ![string match "TAPCELL*" $name] && ![string match "DECAP*" $name]} {
+        set kind eco
+    } elseif {[$master isBlock]} {
         set kind macro
     } elseif {[string match "TAPCELL*" $name] || [string match "FILLER*" $name] || [string match "DECAP*" $name]} {
         continue

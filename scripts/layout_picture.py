@@ -12,6 +12,7 @@ kinds = [
     ("flop", 0x2e6da4),
     ("clock", 0xe8a33d),
     ("macro", 0x7a7a7a),
+    ("eco", 0xd62728),
 ]
 
 layout = db.Layout()

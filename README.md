@@ -25,14 +25,13 @@ reasons: `frozen` (nothing is frozen), `antenna` (the kit has no antenna
 rules), `levels` (no hardened block), `faults` (no fault list).
 
 Release 1.1, the read master change made as an ECO on release 1.0's
-layout, is **not signed off**. Its patched RTL and testbench pass sign-off's
-bench, coverage and mutant checks, and the bench's `reads_per_kcycle` rose
-from 500 to 675. The ECO's first layout failed sign-off: 952 new nets were
-left unrouted, 89 registers of the walker's read path and the read master
-take a wrong next state (equiv, and every gate-level run), two ports reach
-new logic without their buffers, and setup, hold and clock insertion miss
-(`runs/2026-12-22-read-master-eco.rst`). `signoff/pending` lists each item
-with its figure.
+layout, is built by the second ECO layout (`runs/2026-12-23-read-master-eco-layout.rst`):
+its patched RTL and testbench pass sign-off's bench, coverage and mutant
+checks, the bench's `reads_per_kcycle` rose from 500 to 675, and the flow's
+own extraction reads setup +4.5 ps at SS and hold +4.3 ps at FF, with `clk`
+insertion 337.6 ps and skew 64.3 ps at SS. Its sign-off from a clean clone
+is recorded in the releases table below. The first ECO layout failed
+sign-off (`runs/2026-12-22-read-master-eco.rst`).
 
 The RTL is frozen at commit 164d5ad (`runs/2026-12-22-rtl-freeze.rst`). The
 third layout was built from a fresh clone with an empty build folder, to GDS
@@ -79,7 +78,7 @@ Tags do not travel with the branch, so each release is named by its commit.
 | release | commit | what changed | verdict | run |
 |---|---|---|---|---|
 | 1.0 | 876b760 (design, flow and views of 131ec0a) | the third layout | SIGNOFF PASS with `--record` (29 passed) and `--release` (30 passed, 18 of 18 recorded figures matched) | `runs/2026-12-22-clean-signoff.rst` |
-| 1.1 | not released | the AXI read master takes a read every cycle, as an ECO on 1.0's routed layout | not signed off: the first ECO layout fails sign-off (see above) | `runs/2026-12-22-read-master-eco.rst` |
+| 1.1 | not released | the AXI read master takes a read every cycle, as an ECO on 1.0's routed layout (second ECO layout) | not signed off yet: the clean-clone `make signoff` of the commit that holds this layout had not finished when it was committed | `runs/2026-12-23-read-master-eco-layout.rst` |
 
 Release 1.0 holds the frozen RTL, the constraints, the flow and the hand-off
 abstract and Liberty models in `views/` of the third layout. It stays
@@ -121,13 +120,17 @@ layout against the same limits, with a frozen table and its own goals.
   release 1.1 removes that limit.
 - Release 1.1's netlist patch finds the changed registers, and checks the
   patched database, by simulating both netlists on 2,048 random values per
-  register, port and macro output; only sign-off's equivalence check proves
-  the result. Because the walker's read arbiter and state registers read
-  `rd_req_ready`, the patch copies about 1,000 cells, not only the read
-  master's.
-- Release 1.1's ECO stages were changed after their first full run (clock-gate
-  copies, unrouted new nets, port buffers) and have not run in full since;
-  entry 1's placement and clock hookup still give it a late clock.
+  register, port and macro output and by comparing each cone's support; only
+  sign-off's equivalence check proves the result. Random values alone missed
+  25 walker registers in a trial run, which sign-off's check found. Because
+  the walker's read arbiter and state registers read `rd_req_ready`, the
+  patch copies about 1,100 cells, not only the read master's.
+- Release 1.1's repair rounds on the routed database see the nets that they
+  change without wires, so each routed result fell short of the repair's
+  figure (by 9.9 ps and 7.6 ps at SS), and rebuffering there fails in
+  OpenROAD (RSZ-0074, then a crash), so the last 2.7 ps were taken by two
+  threshold swaps (`eco/swap.tcl`). Release 1.1's setup margin at SS is
+  +4.5 ps.
 - Sign-off's RTL-to-netlist check of release 1.0 rests 30 of its 77,711
   compare points, in `u_fault_queue.source_data_q`, on 20,000 random cycles
   instead of a proof, as its own note says.
