@@ -199,4 +199,67 @@ cells that release 1.0 lacks in red.
 Sign-off
 --------
 
-SIGNOFF_FIGURES
+``make signoff ROUTE_THREADS=8`` ran from a clean clone of commit c0da695
+in ``/work/clean``, whose ``build`` is a link to the same cache folder as the
+working checkout's, from 06:55 to 08:25 UTC. Every stage of release 1.0 and
+of the ECO found its inputs' content unchanged and was skipped; the ECO's
+frozen table came out identical to the committed one; both sets of views
+were built again (about 8 minutes a corner) and equalled the committed ones
+(sign-off's ``rebuilt``). Then both configurations ran with ``--record``
+side by side on 7 cores each, beside the project's scripts on each layout::
+
+   SIGNOFF PASS stage2_checker: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   signoff frozen: signoff passed
+   frozen: 5 passed, 0 failed
+   SIGNOFF PASS stage2_checker-eco: 30 passed; not applicable: antenna, levels, faults, record
+   signoff eco: signoff passed
+   eco: 5 passed, 0 failed
+   make signoff: release 1.0 status 0, release 1.1 status 0
+
+Release 1.0's rows in ``runs/signoff.csv`` came out unchanged, and the ECO's
+17 figures were added under ``stage2_checker-eco``. Sign-off's figures for
+the ECO layout, from its report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - setup, ``func``, SS / FF
+     - +4.482 ps (``rsp_valid_q`` to ``u_walker.verdict_q[21]``) / +159.6 ps
+   * - hold, ``func``, SS / FF
+     - +22.7 ps / +4.347 ps (into an SRAM write-data pin)
+   * - setup and hold, ``shift``
+     - setup +827 ps at SS, +858 ps at FF; hold as in ``func``
+   * - goals
+     - 4 of 4: ``reads_per_kcycle`` 675 (at least 600), lookups 4,000, hit latency 8
+   * - frozen
+     - 8 of 8, with the generated table's removals and moves
+   * - equiv, rtl, gatesim
+     - 6 of 6, 7 of 7, 24 of 24
+   * - IR drop
+     - VDD 0.97% (6.76 mV), VSS 1.08% (7.57 mV)
+   * - clock slew, port skew
+     - 47.1 ps at TT, 0 of 24,400 pins over; 21.4 ps at SS
+   * - data slew, capacitance
+     - 271.8 ps, 15.5 fF worst, 0 pins over
+   * - routing, LVS, DRC
+     - 0 opens of 105,106 signal nets, 0 shorts, 0 violations; LVS 7 of 7; DRC 3 of 3 (sampled windows)
+   * - power on ``workload`` at TT
+     - 147.8 mW (release 1.0: 147.5 mW)
+
+The project's scripts on the ECO layout: clock report met at both corners
+(figures above), cell shares (hold buffers 9,215 cells, 940.5 um2, 5.48%;
+SLVT 7.06%; 59.33% of the core), scan shift simulation of all eight chains
+(3,049 or 3,050 flip-flops each, 24,396 in all, 6,100 bits a chain) and the
+four-state simulation of the patched RTL: 5 passed, 0 failed.
+
+Not run
+-------
+
+- ``make release`` (both configurations with ``--release``) was not run
+  after this ``make signoff``: it takes about 50 minutes, and the session
+  had to stop before it could end. Release 1.1 is therefore signed off with
+  ``--record`` only, and not released.
+- The protocol models were not run again: the patch leaves read ordering
+  and the walker's state as they were (*Protocol models*).

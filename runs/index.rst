@@ -221,13 +221,13 @@ measured.
      - 0
      - not run
      - :doc:`2026-12-22-read-master-eco`
-   * - release 1.1 read master ECO, second layout
-     - the commit of its record
-     - GDS (ECO), flow extraction
+   * - release 1.1 read master ECO, second layout, clean make signoff
+     - c0da695
+     - sign-off (ECO), SIGNOFF PASS
      - +4.5
      - 0
      - +4.3
      - 0
      - 0
-     - not run
+     - 17,157
      - :doc:`2026-12-23-read-master-eco-layout`

@@ -24,14 +24,17 @@ cell-share, scan-shift and four-state scripts passed
 reasons: `frozen` (nothing is frozen), `antenna` (the kit has no antenna
 rules), `levels` (no hardened block), `faults` (no fault list).
 
-Release 1.1, the read master change made as an ECO on release 1.0's
-layout, is built by the second ECO layout (`runs/2026-12-23-read-master-eco-layout.rst`):
-its patched RTL and testbench pass sign-off's bench, coverage and mutant
-checks, the bench's `reads_per_kcycle` rose from 500 to 675, and the flow's
-own extraction reads setup +4.5 ps at SS and hold +4.3 ps at FF, with `clk`
-insertion 337.6 ps and skew 64.3 ps at SS. Its sign-off from a clean clone
-is recorded in the releases table below. The first ECO layout failed
-sign-off (`runs/2026-12-22-read-master-eco.rst`).
+Release 1.1, the read master change made as an ECO on release 1.0's layout,
+gave **SIGNOFF PASS** with `--record` (30 passed, frozen among them) from a
+clean clone of commit c0da695, and the project's scripts passed on its layout
+(5 of 5); `make release`, the run with the release bars, has not run yet, so
+release 1.1 is not released. The bench's `reads_per_kcycle` rose from 500 to
+675 (goal 600), setup is +4.482 ps at SS and hold +4.347 ps at FF by
+sign-off, and `clk` insertion is 337.6 ps with 64.3 ps of skew at SS
+(`runs/2026-12-23-read-master-eco-layout.rst`). In the same run release
+1.0 gave SIGNOFF PASS again (29 passed) and its figures in
+`runs/signoff.csv` came out unchanged. The first ECO layout failed sign-off
+(`runs/2026-12-22-read-master-eco.rst`).
 
 The RTL is frozen at commit 164d5ad (`runs/2026-12-22-rtl-freeze.rst`). The
 third layout was built from a fresh clone with an empty build folder, to GDS
@@ -71,6 +74,36 @@ come from the flow's own extraction and scripts, "sign-off" figures from
 | scan chains | eight | 8 chains, 24,341 flip-flops; shift simulation passed | `make scan-sim` |
 | four-state power-up | no unknown control output after reset | passed | `make four-state` |
 
+### Release 1.1
+
+Figures of the second ECO layout (record
+`runs/2026-12-23-read-master-eco-layout.rst`), from the clean-clone
+`make signoff` of commit c0da695: "flow" figures from the ECO's own
+extraction and the project's scripts on that run, "sign-off" figures from
+`signoff run signoff/stage2_checker_eco.toml --record`.
+
+| target | limit | release 1.0 | release 1.1 | source |
+|---|---|---|---|---|
+| address handshakes per 1,000 cycles in `miss_storm` (`bench_reads_per_kcycle`) | at least 600, the plan's figure for two entries | 500 | 675 | sign-off, bench run `miss_storm` |
+| sustained lookups per 1,000 cycles | at least 4,000 | 4,000 | 4,000 | sign-off, bench run `workload` |
+| hit latency | at most 8 cycles | 8 | 8 | sign-off, bench run `workload` |
+| setup slack, SS and FF, both modes | not negative | +5.1 ps at SS | +4.5 ps at SS, +160.1 ps at FF; sign-off +4.482 ps (func, SS), +159.6 ps (func, FF), shift +827 ps | flow; sign-off |
+| hold slack, SS and FF, both modes | not negative | +4.1 ps at FF | +11.7 ps at SS, +4.3 ps at FF; sign-off +22.7 ps (SS), +4.347 ps (FF), the same in shift | flow; sign-off |
+| clock insertion | at most 350 ps at SS (420 ps to `cfg_clk`) | 337.8 ps | 337.6 ps; `cfg_clk` 337.4 ps; 247.2 ps at FF | flow, clock report |
+| clock skew, every register and SRAM clock pin | at most 80 ps at SS and FF | 67.0 ps at SS | 64.3 ps at SS, 55.7 ps at FF | flow, clock report |
+| macro clock pins | up to 35 ps early at SS, never late | 22 of 22 | 22 of 22, 3.5 to 26.1 ps early | flow, clock report |
+| hold buffers | under 10% of cell area | 5.49% | 9,215 cells, 940.5 um2, 5.48% | flow, cell shares |
+| SLVT share | at most 25% of cells | 6.79% | 7.06% | flow, cell shares |
+| utilization | 56% at placement, unchanged outline | 55.98% placed, 59.26% routed | outline and placement frozen; 59.33% routed | sign-off frozen; flow, cell shares |
+| scan chains | eight | 24,341 flip-flops, spread 3 | 8 chains, 24,396 flip-flops, 3,049 to 3,050 long; shift simulation passed | scan shift script |
+| four-state power-up | no unknown control output after reset | passed | passed (patched RTL) | four-state script |
+| equivalence, RTL, gate-level runs | pass | pass | PASS (equiv 6 of 6, rtl 7 of 7, gatesim 24 of 24) | sign-off |
+| static IR drop | at most 2% per rail | VDD 0.97%, VSS 1.08% | VDD 0.97% (6.76 mV), VSS 1.08% (7.57 mV) | sign-off |
+| DRC, LVS, routing | none | none | 0 DRC violations on the sampled windows; LVS 7 of 7; 0 router violations, opens or shorts | sign-off |
+| data slew and capacitance | at most 320 ps | 269.3 ps | 271.8 ps worst at SS, 0 pins over | sign-off |
+| port register skew, clock slew | 44.45 ps; 60 ps at TT | 21.9 ps; 47.2 ps | 21.4 ps at SS; 47.1 ps, 0 of 24,400 pins over | sign-off |
+| power on `workload` at TT | | 147.5 mW | 147.8 mW | sign-off |
+
 ## Releases
 
 Tags do not travel with the branch, so each release is named by its commit.
@@ -78,7 +111,7 @@ Tags do not travel with the branch, so each release is named by its commit.
 | release | commit | what changed | verdict | run |
 |---|---|---|---|---|
 | 1.0 | 876b760 (design, flow and views of 131ec0a) | the third layout | SIGNOFF PASS with `--record` (29 passed) and `--release` (30 passed, 18 of 18 recorded figures matched) | `runs/2026-12-22-clean-signoff.rst` |
-| 1.1 | not released | the AXI read master takes a read every cycle, as an ECO on 1.0's routed layout (second ECO layout) | not signed off yet: the clean-clone `make signoff` of the commit that holds this layout had not finished when it was committed | `runs/2026-12-23-read-master-eco-layout.rst` |
+| 1.1 | c0da695 | the AXI read master takes a read every cycle, as an ECO on 1.0's routed layout (second ECO layout) | SIGNOFF PASS with `--record` (30 passed) from a clean clone of c0da695, project scripts 5 of 5; `make release` (the `--release` bars) not run yet | `runs/2026-12-23-read-master-eco-layout.rst` |
 
 Release 1.0 holds the frozen RTL, the constraints, the flow and the hand-off
 abstract and Liberty models in `views/` of the third layout. It stays
@@ -131,6 +164,9 @@ layout against the same limits, with a frozen table and its own goals.
   OpenROAD (RSZ-0074, then a crash), so the last 2.7 ps were taken by two
   threshold swaps (`eco/swap.tcl`). Release 1.1's setup margin at SS is
   +4.5 ps.
+- Release 1.1 has passed sign-off with `--record` only: `make release`,
+  which judges both layouts with the release bars against the recorded
+  figures, has not run for it.
 - Sign-off's RTL-to-netlist check of release 1.0 rests 30 of its 77,711
   compare points, in `u_fault_queue.source_data_q`, on 20,000 random cycles
   instead of a proof, as its own note says.
