@@ -127,6 +127,7 @@ $(ECO_FLOW)/final.def: $(ECO_FLOW)/final.odb
 
 # Stream the GDS as the frozen flow does, with LEF paths from the ECO's folder
 $(ECO_FLOW)/klayout.lyt: $(BACKEND_PLATFORM)/KLayout/asap7.lyt
+	@mkdir -p $(ECO_FLOW)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 		--template $< --output $@ --lef-files $(BACKEND_LEFS) --reference-dir $(ECO_FLOW)
 
