@@ -257,9 +257,9 @@ four-state simulation of the patched RTL: 5 passed, 0 failed.
 Not run
 -------
 
-- ``make release`` (both configurations with ``--release``) was not run
-  after this ``make signoff``: it takes about 50 minutes, and the session
-  had to stop before it could end. Release 1.1 is therefore signed off with
-  ``--record`` only, and not released.
+- ``make release`` was not run after this ``make signoff``. It ran after the
+  next clean ``make signoff`` (commit 07f3941), and both configurations
+  passed the release bars (*Clean make signoff and make release of releases
+  1.0 and 1.1*).
 - The protocol models were not run again: the patch leaves read ordering
   and the walker's state as they were (*Protocol models*).

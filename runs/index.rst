@@ -231,3 +231,13 @@ measured.
      - 0
      - 17,157
      - :doc:`2026-12-23-read-master-eco-layout`
+   * - releases 1.0 and 1.1, clean make signoff and make release
+     - 07f3941
+     - sign-off and release bars (both), SIGNOFF PASS
+     - +4.5
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 17,157
+     - :doc:`2026-12-23-clean-release`

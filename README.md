@@ -25,16 +25,18 @@ reasons: `frozen` (nothing is frozen), `antenna` (the kit has no antenna
 rules), `levels` (no hardened block), `faults` (no fault list).
 
 Release 1.1, the read master change made as an ECO on release 1.0's layout,
-gave **SIGNOFF PASS** with `--record` (30 passed, frozen among them) from a
-clean clone of commit c0da695, and the project's scripts passed on its layout
-(5 of 5); `make release`, the run with the release bars, has not run yet, so
-release 1.1 is not released. The bench's `reads_per_kcycle` rose from 500 to
-675 (goal 600), setup is +4.482 ps at SS and hold +4.347 ps at FF by
-sign-off, and `clk` insertion is 337.6 ps with 64.3 ps of skew at SS
-(`runs/2026-12-23-read-master-eco-layout.rst`). In the same run release
-1.0 gave SIGNOFF PASS again (29 passed) and its figures in
-`runs/signoff.csv` came out unchanged. The first ECO layout failed sign-off
-(`runs/2026-12-22-read-master-eco.rst`).
+is **signed off**: from a fresh clone of commit 07f3941 with an empty build
+folder, `make signoff` gave SIGNOFF PASS with `--record` for both
+configurations (release 1.0: 29 passed; release 1.1: 30 passed, frozen among
+them), the project's scripts passed on both layouts (5 of 5 each), and
+`make release` then gave SIGNOFF PASS with `--release` for both (1.0: 30
+passed, 18 of 18 recorded figures matched; 1.1: 31 passed, 19 of 19 matched),
+with `runs/signoff.csv` unchanged (`runs/2026-12-23-clean-release.rst`). The
+bench's `reads_per_kcycle` rose from 500 to 675 (goal 600), setup is
++4.482 ps at SS and hold +4.347 ps at FF by sign-off, and `clk` insertion is
+337.6 ps with 64.3 ps of skew at SS
+(`runs/2026-12-23-read-master-eco-layout.rst`). The first ECO layout failed
+sign-off (`runs/2026-12-22-read-master-eco.rst`).
 
 The RTL is frozen at commit 164d5ad (`runs/2026-12-22-rtl-freeze.rst`). The
 third layout was built from a fresh clone with an empty build folder, to GDS
@@ -110,8 +112,8 @@ Tags do not travel with the branch, so each release is named by its commit.
 
 | release | commit | what changed | verdict | run |
 |---|---|---|---|---|
-| 1.0 | 876b760 (design, flow and views of 131ec0a) | the third layout | SIGNOFF PASS with `--record` (29 passed) and `--release` (30 passed, 18 of 18 recorded figures matched) | `runs/2026-12-22-clean-signoff.rst` |
-| 1.1 | c0da695 | the AXI read master takes a read every cycle, as an ECO on 1.0's routed layout (second ECO layout) | SIGNOFF PASS with `--record` (30 passed) from a clean clone of c0da695, project scripts 5 of 5; `make release` (the `--release` bars) not run yet | `runs/2026-12-23-read-master-eco-layout.rst` |
+| 1.0 | 876b760 (design, flow and views of 131ec0a) | the third layout | SIGNOFF PASS with `--record` (29 passed) and `--release` (30 passed, 18 of 18 recorded figures matched) | `runs/2026-12-22-clean-signoff.rst`; repeated in `runs/2026-12-23-clean-release.rst` |
+| 1.1 | 07f3941 (ECO stages and views of c0da695) | the AXI read master takes a read every cycle, as an ECO on 1.0's routed layout (second ECO layout) | SIGNOFF PASS with `--record` (30 passed) and `--release` (31 passed, 19 of 19 recorded figures matched) from a clean clone of 07f3941, project scripts 5 of 5 | `runs/2026-12-23-clean-release.rst` |
 
 Release 1.0 holds the frozen RTL, the constraints, the flow and the hand-off
 abstract and Liberty models in `views/` of the third layout. It stays
@@ -164,9 +166,6 @@ layout against the same limits, with a frozen table and its own goals.
   OpenROAD (RSZ-0074, then a crash), so the last 2.7 ps were taken by two
   threshold swaps (`eco/swap.tcl`). Release 1.1's setup margin at SS is
   +4.5 ps.
-- Release 1.1 has passed sign-off with `--record` only: `make release`,
-  which judges both layouts with the release bars against the recorded
-  figures, has not run for it.
 - Sign-off's RTL-to-netlist check of release 1.0 rests 30 of its 77,711
   compare points, in `u_fault_queue.source_data_q`, on 20,000 random cycles
   instead of a proof, as its own note says.
