@@ -218,7 +218,11 @@ Release 1.1 gives the read master a second address entry, so that the walker
 can send a read in every cycle. Each context still has at most one read in
 flight, reads of different contexts may still return in any order, and a
 core reset still discards every read taken before it, so neither model
-changed and neither was run again for release 1.1. The message model takes
+changed for release 1.1. Both were run again on the release 1.1 tree
+(commit 1aec121, rumur 2025.02.02, 4 threads): ``make model`` passed with the
+same state counts as in the table above (1,413,269 and 926,449 states, in 45 s
+and 88 s) and the same covers reached, and ``make -C model faults`` found all
+six deliberate faults below. The message model takes
 a read as issued on its context's ID when the walker sends it, with no
 address channel in between, and the pipeline model has no AXI read port, so
 neither sees the address entries. The patched testbench's ``core_reset`` run

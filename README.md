@@ -16,6 +16,15 @@ the walk cache on the east and the fault queue on the west (grey macros;
 flip-flops dark blue, other cells light blue, white where the rows hold only
 filler).
 
+<img src="runs/eco.png" alt="release 1.1 ECO layout" width="240">
+
+Release 1.1's ECO layout (`make runs/eco.png`, drawn from the ECO's final
+database of the run of commit c0da695; the clean-clone run of commit 07f3941
+draws the same file byte for byte) shows in red the cells that release
+1.0 lacks (the patch's copied cones, new registers and port cells, and the
+buffers of its repair rounds), most of them beside the walk cache on the
+east.
+
 Release 1.0 is **signed off**: `signoff run signoff/stage2_checker.toml`
 gave SIGNOFF PASS with `--record` (29 checks passed) and with `--release`
 (30 passed, nothing open) on the third layout, and the project's own clock,
