@@ -1,6 +1,6 @@
 # Scan, clock tree, routing and GDS targets
 
-BACKEND_BUILD := build/flow
+BACKEND_BUILD := $(FLOW_BUILD)
 BACKEND_OPENROAD := openroad -threads 4 -no_init -exit
 
 # Detailed routing may take 8 threads when nothing else runs beside it
@@ -91,7 +91,7 @@ views-check: $(BACKEND_VIEWS)
 
 # Copy the abstract and the models into views/, which sign-off holds to the built ones
 views-commit: $(BACKEND_VIEWS)
-	cp $(BACKEND_BUILD)/views/stage2_checker.lef $(BACKEND_VIEWS) views/
+	cp $(BACKEND_BUILD)/views/stage2_checker.lef $(BACKEND_VIEWS) $(FLOW_VIEWS)/
 
 # Clock tree figures at each corner, one corner a session. Give CLOCK_ODB
 # and CLOCK_SPEF to measure the routed and extracted layout instead.

@@ -1,9 +1,12 @@
 # Back-end stage setup
 
-# Stages read and write build/flow, or the folder given in BACKEND_DIR
+# Stages read and write build/flow, or the folder given in BACKEND_DIR (an
+# ECO's), else in FLOW_DIR (a release's build folder)
 set flow_dir build/flow
 if {[info exists ::env(BACKEND_DIR)]} {
     set flow_dir $::env(BACKEND_DIR)
+} elseif {[info exists ::env(FLOW_DIR)] && $::env(FLOW_DIR) ne ""} {
+    set flow_dir $::env(FLOW_DIR)
 }
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set macro_masters {fakeram7_64x256 fakeram7_256x32 fakeram_256x128 fakeregfile_64x64}

@@ -3,15 +3,8 @@
 source flow/load.tcl
 open_stage synth
 
-# Fix the outline. The core holds the frozen netlist as it enters placement
-# (24,341 scan flip-flops, 277 clock gates, 60,673 other cells, 9,823 taps
-# and the 20 macros, 37,918 um2 together) at 56%, in a die 1.6 times as tall
-# as it is wide with a 1.08 um margin, rounded up to whole sites and rows.
-# The derivation is in the plan's floorplan section. These numbers stay
-# fixed for every later run.
-set margin 1.08
-set core_width 205.308
-set core_height 329.94
+# Fix the outline from the release's settings (flow/settings.tcl)
+set margin $core_margin
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 

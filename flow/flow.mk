@@ -1,6 +1,15 @@
 # Synthesis and placement targets
 
-FLOW_BUILD := build/flow
+# Settings of the release being built, with release 1.0's as defaults: the
+# build folder, the RTL sources (shell patterns, expanded when a stage runs,
+# so that generated sources count) and the layout settings file that the
+# stages read after flow/settings.tcl (outline and macro positions).
+FLOW_BUILD ?= build/flow
+FLOW_RTL ?= rtl/*.v
+FLOW_SETTINGS ?=
+FLOW_VIEWS ?= views
+export FLOW_DIR := $(FLOW_BUILD)
+export FLOW_SETTINGS
 FLOW_ORFS_WORK := $(CURDIR)/$(FLOW_BUILD)/orfs
 FLOW_ORFS_RESULTS := $(FLOW_ORFS_WORK)/results/asap7/stage2_checker/base
 FLOW_OPENROAD := openroad -threads 4 -no_init -exit
@@ -10,7 +19,8 @@ FLOW_OPENROAD := openroad -threads 4 -no_init -exit
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 FLOW_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_DIR=$(CURDIR) \
-	WORK_HOME=$(FLOW_ORFS_WORK) 'DONT_USE_CELLS=$(FLOW_DONT_USE)'
+	WORK_HOME=$(FLOW_ORFS_WORK) 'DONT_USE_CELLS=$(FLOW_DONT_USE)' \
+	"VERILOG_FILES=$$(for file in $(FLOW_RTL); do echo $(CURDIR)/$$file; done | LC_ALL=C sort | tr '\n' ' ')"
 
 .PHONY: synth floorplan place ci-place flow-force
 
@@ -29,7 +39,7 @@ endef
 
 # Synthesis
 $(FLOW_BUILD)/synth.inputs: flow-force
-	$(call flow_inputs,$(sort $(wildcard rtl/*.v)) flow/config.mk flow/synth.tcl constraints/func.sdc)
+	$(call flow_inputs,$(FLOW_RTL) flow/config.mk flow/synth.tcl constraints/func.sdc)
 
 $(FLOW_BUILD)/synth.odb: $(FLOW_BUILD)/synth.inputs
 	$(FLOW_ORFS) clean_synth
@@ -54,7 +64,7 @@ FLOW_PREVIOUS_repair_timing := detail_place
 
 define flow_stage
 $(FLOW_BUILD)/$(1).inputs: $(FLOW_BUILD)/$(FLOW_PREVIOUS_$(1)).odb flow-force
-	$$(call flow_inputs,flow/$(1).tcl flow/load.tcl constraints/func.sdc $(FLOW_BUILD)/$(FLOW_PREVIOUS_$(1)).odb)
+	$$(call flow_inputs,flow/$(1).tcl flow/load.tcl flow/settings.tcl $(FLOW_SETTINGS) constraints/func.sdc $(FLOW_BUILD)/$(FLOW_PREVIOUS_$(1)).odb)
 
 $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).inputs
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/$(1).log flow/$(1).tcl
@@ -63,7 +73,7 @@ $(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,$(stage))))
 
 # Reports
 $(FLOW_BUILD)/report_timing.inputs: $(FLOW_BUILD)/repair_timing.odb flow-force
-	$(call flow_inputs,flow/report_timing.tcl flow/load.tcl constraints/func.sdc $(FLOW_BUILD)/repair_timing.odb)
+	$(call flow_inputs,flow/report_timing.tcl flow/load.tcl flow/settings.tcl $(FLOW_SETTINGS) constraints/func.sdc $(FLOW_BUILD)/repair_timing.odb)
 
 $(FLOW_BUILD)/reports/timing.rpt: $(FLOW_BUILD)/report_timing.inputs
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/report_timing.log flow/report_timing.tcl

@@ -1,6 +1,11 @@
 # Stage setup
 
+# Stages read and write build/flow, or the folder given in FLOW_DIR
 set flow_dir build/flow
+if {[info exists ::env(FLOW_DIR)] && $::env(FLOW_DIR) ne ""} {
+    set flow_dir $::env(FLOW_DIR)
+}
+source flow/settings.tcl
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set macro_masters {fakeram7_64x256 fakeram7_256x32 fakeram_256x128 fakeregfile_64x64}
 file mkdir $flow_dir/reports

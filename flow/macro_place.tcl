@@ -14,7 +14,7 @@ set core_width [expr {$core_right - $core_left}]
 set core_height [expr {$core_top - $core_bottom}]
 
 # Channels narrower than this get rows without taps
-set min_channel 14.0
+set min_channel $macro_min_channel
 
 # Find every macro by its master and its place in the hierarchy
 set macro_roles {
@@ -78,7 +78,7 @@ if {$tlb_channel < $min_channel} {
 # A gap between tag and descriptor macros lets the router reach the tag
 # macro's lowest pins: abutted, they left four M4 spacing markers. The
 # tapcell halo keeps rows out of it.
-set tlb_gap 1.0
+set tlb_gap $macro_tlb_gap
 for {set bank 0} {$bank < 4} {incr bank} {
     set x [expr {$core_left + $bank * $tlb_pitch}]
     lassign [put_macro $macro_by_role(fakeram7_64x256.$bank.tag) $x [expr {$core_top - $tlb_height}] MY] x y
@@ -90,7 +90,7 @@ for {set bank 0} {$bank < 4} {incr bank} {
 # carries the south pins up to the middle band.
 lassign [macro_size $macro_by_role(fakeram7_256x32.0.tag)] tag_width tag_height
 lassign [macro_size $macro_by_role(fakeram_256x128.0.record)] record_width record_height
-set pin_gap 25.0
+set pin_gap $macro_pin_gap
 set owner_channel [expr {max($min_channel, ($core_width - 4 * ($tag_width + $record_width) - $pin_gap) / 4.0)}]
 set pin_gap [expr {$core_width - 4 * ($tag_width + $record_width + $owner_channel)}]
 puts [format "Ownership banks: channel %.2f um, pin gap %.2f um" $owner_channel $pin_gap]
@@ -112,7 +112,7 @@ for {set bank 0} {$bank < 4} {incr bank} {
 # facing the walker across a shared channel.
 set middle_bottom [expr {$core_bottom + $record_height}]
 set middle_top $tlb_bottom
-set walk_channel 16.0
+set walk_channel $macro_walk_channel
 set walk_y [expr {($middle_bottom + $middle_top - $record_height) / 2.0}]
 puts [format "Middle band: %.2f to %.2f um, walk cache at %.2f um" $middle_bottom $middle_top $walk_y]
 if {$walk_y - $middle_bottom < $min_channel} {
@@ -124,7 +124,7 @@ put_macro $macro_by_role(fakeram_256x128.1.ram) [expr {$core_right - $record_wid
 # Middle band, west: the fault queue flush with the core edge on top of the
 # ownership band, beside the fault port.
 lassign [macro_size $macro_by_role(fakeregfile_64x64.low.ram)] fault_width fault_height
-set fault_channel 14.0
+set fault_channel $macro_fault_channel
 put_macro $macro_by_role(fakeregfile_64x64.low.ram) $core_left $middle_bottom MY
 put_macro $macro_by_role(fakeregfile_64x64.high.ram) [expr {$core_left + $fault_width + $fault_channel}] $middle_bottom R0
 

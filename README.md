@@ -210,6 +210,11 @@ layout against the same limits, with a frozen table and its own goals.
 
 The test command is `make check` (CI calls it through `.ci/run`).
 
+The flow's per-release settings have release 1.0's values as defaults:
+`FLOW_BUILD` (build folder, `build/flow`), `FLOW_RTL` (source patterns,
+`rtl/*.v`), `FLOW_VIEWS` (`views`) and `FLOW_SETTINGS`, a Tcl file read after
+`flow/settings.tcl`, which holds 1.0's outline and macro positions.
+
 Needed tools: OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys, Verilator,
 Icarus Verilog, KLayout, and the `signoff` command, which is the project's
 sign-off. Make `build/` a link to a folder outside the checkout if you want
