@@ -51,6 +51,7 @@ clean:
 -include flow/flow.mk
 -include flow/backend.mk
 -include eco/eco.mk
+-include area/area.mk
 
 # Hold the placed design to the floorplan and scan targets
 check-floorplan:

@@ -216,3 +216,83 @@ the plan cycle by cycle. E1 to E7 are its findings.
      - low
      - The plan's read master ECO section gives both.
      - ``make clock-report`` and the scan shift simulation on the ECO layout
+
+Crossbar storage
+----------------
+
+The plan's section on crossbar storage was reviewed against the requirements
+and the plan alone, by working these cases through it cycle by cycle: one TLB
+bank streaming into one ownership bank for 512 cycles, every TLB bank sending
+to the next ownership bank, the mapping changing after warm-up with and
+without an idle cycle, all lanes on one bank, the response side with every
+queue full, a core reset with the crossbars full, an invalidation against a
+waiting check, the 8-cycle hit, and walks ending while the lanes hammer one
+ownership bank. A1 to A6 are its findings. Every other case passed. No
+release was built from the section, so a cover names the sketch in ``area/``
+where one exists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - One lane sends a hit to ownership bank A and then three hits to bank
+       B, back to back. A's single response takes the shared entry at the
+       lane, which is taken back in the cycle of B's first send, so it is
+       not free then and not lent. At B's second send B's credit wire
+       carries a returned credit, so B's third response leaves a cycle late
+       and takes 9 cycles. A mapping change without an idle cycle fails the
+       same way.
+     - high
+     - The shared entry is also lent in the cycle it is taken back.
+     - the sketch's ``credit_pool.v``; no bench case drives this cycle
+   * - A2
+     - The lend and take-back decisions use the senders' valid signals in the
+       cycle they cross the die, which the credit rules did not mention or
+       budget.
+     - medium
+     - The plan states that these decisions sit at the end of the crossing,
+       like the receiver's arbitration, and end in the credit register, so no
+       signal goes out and back in one cycle.
+     - none: the sketch was not placed
+   * - A3
+     - The ownership bank knows a response's lane two cycles before it sends
+       it, so a credit asked for when it takes the check would arrive in
+       time. A pool of such credits at each lane needs fewer entries, and by
+       flip-flops alone the die cut could approach 3.4%.
+     - medium
+     - The plan explains why the pool does not serve. A credit taken that way
+       stays bound while its response waits behind an ownership miss in the
+       bank's output queue (up to three a bank), and another bank's hits into
+       the lane then take more than 8 cycles. A pool that prevents this
+       needs more entries than two per sender and a shared one.
+     - plan, section on crossbar storage
+   * - A4
+     - The plan said that of two senders streaming into one receiver, the one
+       without the shared entry gets two transfers in three cycles. The
+       receiver pops one entry a cycle in round robin, so each gets one in
+       two.
+     - low
+     - Corrected.
+     - none needed
+   * - A5
+     - The plan did not say how the arbiters of crossings 1 and 2 choose, and
+       the argument that nothing deadlocks depends on it. A fixed order at
+       crossing 2 that favours the TLB banks would hold the walker's forwards
+       at a busy ownership bank until every context is taken.
+     - low
+     - The plan states round robin at every crossing, which is what the RTL
+       has.
+     - bench run ``conflicts``
+   * - A6
+     - The floorplan section gave the core width as 205.26 um, where the
+       equation gives 205.31 um.
+     - low
+     - Corrected. The 3,802 sites and 1,222 rows and the outline are
+       unchanged.
+     - none needed

@@ -147,6 +147,9 @@ No deadlock
 Every wait ends:
 
 - A lane always drains its response queues, since a response has no ready.
+- Every crossing arbitrates round robin, so a lane at crossing 1 and the
+  walker's forward queue at crossing 2 are served within four and five turns
+  of their receiver, however hard the others send.
 - A bank's output queue head waits for a response-queue credit (always
   returned), for an ownership-bank credit (that bank's input queues drain
   when its own output drains), or for a walker miss-queue credit.
@@ -190,14 +193,14 @@ Units
      - skid register, hash, outstanding count, response port
      - 
    * - ``request_crossbar``
-     - one arbiter per TLB bank, at the lanes, with credit counts
+     - one round-robin arbiter per TLB bank, at the lanes, with credit counts
      - 
    * - ``tlb_bank`` x4
      - input queue, fill buffer, 4-way compare, permission check, output
        queue
      - ``sram_64x256`` tag and descriptor
    * - ``owner_crossbar``
-     - five input queues and an arbiter at each ownership bank
+     - five input queues and a round-robin arbiter at each ownership bank
      - 
    * - ``owner_bank`` x4
      - fill buffer, tag compare, record check, output queue
@@ -601,10 +604,10 @@ with a margin of 1.08 um between die and core on every side.
 
 At 56% this needs a core of 67,710 um2. With core width w and margin m, the
 die is 1.6 times as tall as wide when the core height is 1.6 (w + 2m) - 2m, so
-w solves 1.6 w^2 + 1.2 m w = 67,710 um2, which gives w = 205.26 um. Rounded up
-to whole sites (0.054 um) and rows (0.27 um), the core is 205.308 x 329.940 um
+w solves 1.6 w^2 + 1.2 m w = 67,710 um2, which gives w = 205.31 um. Rounded to
+whole sites (0.054 um) and rows (0.27 um), the core is 205.308 x 329.940 um
 (3,802 sites by 1,222 rows, 67,739 um2, 55.98% utilization), and the die is
-207.468 x 332.100 um (68,900 um2, aspect 1.601). The floorplan script holds
+207.468 x 332.100 um (68,900 um2, aspect 1.601). The flow's settings hold
 these sizes as numbers. Macro, pin and supply placement follow from the core
 by query. The room beyond the synthesized area goes mainly to hold repair
 beside the macros and to the clock tree.
@@ -770,3 +773,97 @@ pass's extraction, by sizing and threshold swaps only, since rebuffering on
 the routed database fails in OpenROAD (record *Release 1.1: second read master ECO layout*), and a last stage gives cells on the worst path the SLVT master of the same footprint, which changes no wire. A cleanup stage routes
 again any net that the router left with a violation; fill and the final
 database follow, with release 1.0's own final stage.
+
+Crossbar storage
+----------------
+
+Every block is paid for eight times on the SoC, so the storage of crossings 2
+and 3 was measured against what the requirements need (record *Area audit of
+release 1.1*). Their queues are the largest register group of the design.
+Each ownership bank and each lane holds three entries for each of its five
+senders, 15 entries of 103 or 47 bits, which is 9,000 flip-flops and about
+4,700 um2 of placed area with their load logic.
+
+Three entries per sender follow from the credit loop. A sender that streams
+must hold three credits, since a credit returns to its count three edges
+after the send that used it. The hit latency sets how many of them a sender
+must hold while it is idle. A lane can send two lookups to one TLB bank in
+consecutive cycles, and both may go to the same ownership bank, so the second
+leaves the TLB bank one cycle after the first. It must find a credit there
+without waiting, or it and every later hit of the stream take 9 cycles. Any
+credit that a receiver gives on demand arrives too late for that. The
+receiver sees the first send in the cycle it is made and registers its
+answer, so the sender's count has it two edges after the first send, in time
+for the third transfer but not for the second. Every TLB bank therefore needs
+two credits at every ownership bank at all times. The TLB bank learns the
+ownership bank from the descriptor read one edge before it sends, too late to
+ask for a credit ahead.
+
+At crossing 3 the ownership bank knows the lane two cycles ahead, when it
+takes the check, so it could ask the lane for a credit in time from a pool.
+A credit taken that way stays bound while its response waits in the bank's
+output queue, though, which happens behind an ownership miss that waits for
+the walker, up to three responses a bank. Another bank's hits into the same
+lane then find the pool short and take more than 8 cycles with no conflict at
+their own bank. A pool that rules this out needs three entries for the stream
+and three for each other bank, more than the scheme below. Each ownership
+bank therefore also keeps two credits at every lane.
+
+The third entry can be shared. Each receiver keeps two entries for each
+sender and one shared entry. It lends the shared entry to a sender in the
+cycle of that sender's send, when the entry is free or is being taken back
+in that cycle, and when the sender's credit wire carries no returned credit
+in that cycle. The lent credit reaches the sender just in time for its third
+transfer, so a stream into an idle receiver runs at one transfer a cycle from
+its first, also when it starts in the cycle that another sender's stream
+ends. The receiver takes the entry back when the holder's head is popped in a
+cycle without a send from the holder; that pop's credit is then kept instead
+of returned. The holder's words always fit its own two entries at that point.
+The lend and take-back decisions read the senders' valid signals at the end
+of their crossing and end in the receiver's credit register, like the
+receiver's arbitration of crossing 2, so no signal crosses the die and comes
+back in one cycle. Two senders that stream into one receiver together are a
+bank conflict, and each gets one transfer in two cycles. The walker keeps two
+entries too, because a walk that ends can send in consecutive cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - queues at each receiver
+     - entries
+     - effect
+   * - three per sender (releases 1.0 and 1.1)
+     - 15
+     - none
+   * - two per sender and one shared entry
+     - 11
+     - none within the requirements
+   * - one per sender and a shared pair
+     - 7
+     - the second lookup of every stream waits a cycle, so hits take 9 cycles
+       under sustained traffic
+   * - one pool of three, credits on request
+     - 3
+     - an idle TLB bank holds no credit, so a lookup waits for one; at the
+       lanes, a response that waits in its bank holds the pool
+
+The TLB bank input queue can also lose its fourth entry. Three entries cover
+its credit loop, and the fourth only absorbs a cycle of stall, which no
+requirement counts.
+
+Both changes were written as RTL (``area/``) and synthesized with release
+1.0's script and settings. The result passes release 1.1's testbench with
+4,000 lookups per 1,000 cycles, an 8-cycle hit and 668 reads per 1,000
+cycles. It has 2,788 fewer flip-flops than release 1.1 and 762 um2 less
+placed area, of which the crossbars give 558 um2. The shared entry needs a
+five-way input multiplexer and each sender's second entry a two-way one,
+which take back much of what the flip-flops save. At 56% starting
+utilization the outline would be 205.416 x 328.860 um, 67,553 um2, which is
+2.0% less than release 1.0's 68,900 um2. Every other register group is set by
+a pipeline stage, a credit loop or a behaviour at the ports.
+
+A new layout for less than 3% of the die is not worth its cost, so no
+release was built from these changes. Releases 1.0 and 1.1 keep the outline
+of the floorplan section, three entries per sender and four in each TLB bank
+input queue.

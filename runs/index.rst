@@ -241,3 +241,23 @@ measured.
      - 0
      - 17,157
      - :doc:`2026-12-23-clean-release`
+   * - area audit of release 1.1's synthesized netlist
+     - 07f3941
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 14,789
+     - :doc:`2026-12-23-area-audit`
+   * - sketch with a shared third crossbar entry and three-entry TLB input queues (no release)
+     - the commit of the audit record
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 14,027
+     - :doc:`2026-12-23-area-audit`

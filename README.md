@@ -47,6 +47,15 @@ bench's `reads_per_kcycle` rose from 500 to 675 (goal 600), setup is
 (`runs/2026-12-23-read-master-eco-layout.rst`). The first ECO layout failed
 sign-off (`runs/2026-12-22-read-master-eco.rst`).
 
+An area audit of release 1.1 (`runs/2026-12-23-area-audit.rst`) found no
+release 2.0 worth building. The crossbars of crossings 2 and 3 hold 38% of
+the flip-flops, but the 8-cycle hit needs two of each sender's three queue
+entries at every receiver, so only the third can be shared. With that and a
+three-entry TLB bank input queue, synthesized with release 1.0's script, the
+placed area falls by 762 um2 and the die would be 2.0% smaller, short of the
+3% that a new layout needs. The plan's section *Crossbar storage* gives the
+derivation, and `area/` holds the synthesized sketch.
+
 The RTL is frozen at commit 164d5ad (`runs/2026-12-22-rtl-freeze.rst`). The
 third layout was built from a fresh clone with an empty build folder, to GDS
 and the hand-off views, in the fixed outline of 56% starting utilization.
@@ -205,6 +214,7 @@ layout against the same limits, with a frozen table and its own goals.
 | `make runs/placed.png`, `make runs/routed.png` | the layout pictures, drawn from the placed and the final database |
 | `make eco-source`, `make eco-bench` | the patched copy of release 1.1 in `build/eco/src`; its bench, coverage and mutants through `signoff/stage2_checker_eco.toml` |
 | `make eco`, `make eco-views` | the ECO's stages on release 1.0's final database, to GDS in `build/eco/flow`, and its views; `make eco-views-commit` copies the LEF and Liberty into `views/1.1/` |
+| `make area-synth`, `make area-bench` | the audit's crossbar sketch (`area/`, not a release) synthesized with release 1.0's script, and release 1.1's bench run on it; `python3 scripts/area_audit.py NETLIST` splits a synthesized netlist by unit and register group |
 | `make signoff` | both releases to GDS and their views, then the full sign-off run of each with `--record` beside the project's clock, cell-share, scan and four-state scripts on each layout (hours, outside CI) |
 | `make release` | both sign-off runs with the release bars, after `make signoff` |
 
