@@ -252,7 +252,7 @@ measured.
      - 14,789
      - :doc:`2026-12-23-area-audit`
    * - sketch with a shared third crossbar entry and three-entry TLB input queues (no release)
-     - the commit of the audit record
+     - 7ed50e7
      - synthesis
      - 
      - 
@@ -261,3 +261,13 @@ measured.
      - 
      - 14,027
      - :doc:`2026-12-23-area-audit`
+   * - releases 1.0 and 1.1 rebuilt with per-release flow settings, clean make signoff
+     - d483d97
+     - sign-off (both), SIGNOFF PASS
+     - +4.5
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 17,157
+     - :doc:`2026-12-23-flow-settings-rebuild`

@@ -223,7 +223,9 @@ The test command is `make check` (CI calls it through `.ci/run`).
 The flow's per-release settings have release 1.0's values as defaults:
 `FLOW_BUILD` (build folder, `build/flow`), `FLOW_RTL` (source patterns,
 `rtl/*.v`), `FLOW_VIEWS` (`views`) and `FLOW_SETTINGS`, a Tcl file read after
-`flow/settings.tcl`, which holds 1.0's outline and macro positions.
+`flow/settings.tcl`, which holds 1.0's outline and macro positions. A clean
+clone of the commit that brought them in rebuilt both releases with equal
+views and SIGNOFF PASS (`runs/2026-12-23-flow-settings-rebuild.rst`).
 
 Needed tools: OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys, Verilator,
 Icarus Verilog, KLayout, and the `signoff` command, which is the project's
