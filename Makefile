@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/stage2_checker.toml
 
-.PHONY: all lint bench model signoff release ci check check-floorplan four-state scan-sim clean
+.PHONY: all lint bench bench-source model signoff release ci check check-floorplan four-state scan-sim clean
 
 all: place
 
@@ -11,35 +11,38 @@ all: place
 lint:
 	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL -Wno-DECLFILENAME -Irtl --top-module stage2_checker tb/macros/*.v rtl/*.v
 
+# The release's testbench: the frozen testbench files with the read master's
+# patch applied, in build/bench/tb. Files whose content is unchanged keep
+# their dates.
+BENCH_SOURCE := build/bench
+bench-source:
+	@rm -rf $(BENCH_SOURCE)/new
+	@mkdir -p $(BENCH_SOURCE)/new/tb $(BENCH_SOURCE)/tb
+	@cp tb/axi_memory.sv tb/stage2_checker_tb.sv $(BENCH_SOURCE)/new/tb/
+	@patch -s -p1 -d $(BENCH_SOURCE)/new < eco/testbench.patch
+	@rsync -rc $(BENCH_SOURCE)/new/tb/ $(BENCH_SOURCE)/tb/
+	@rm -rf $(BENCH_SOURCE)/new
+
 # Run the testbench through sign-off
-bench:
+bench: bench-source
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
 # Check the protocol models (outside CI)
 model:
 	$(MAKE) -C model model
 
-# Rebuild release 1.0 and the ECO of release 1.1 to GDS and their hand-off
-# views, then run the full sign-off of each beside the project's own layout
-# checks (hours, outside CI)
-SIGNOFF_CORES ?= 7
+# Build the release to GDS and its hand-off views, then run the full sign-off
+# with --record beside the project's own layout checks (hours, outside CI)
+SIGNOFF_CORES ?= 12
 export SIGNOFF_CORES
-signoff: final views eco eco-views
+signoff: final views bench-source
 	mkdir -p build/signoff
-	bash scripts/signoff_all.sh frozen & frozen=$$!; \
-	bash scripts/signoff_all.sh eco; eco=$$?; \
-	wait $$frozen; frozen=$$?; \
-	echo "make signoff: release 1.0 status $$frozen, release 1.1 status $$eco"; \
-	[ $$frozen -eq 0 ] && [ $$eco -eq 0 ]
+	bash scripts/signoff_all.sh release
 
-# Judge both built layouts against the release bars, which compare their
-# figures with runs/signoff.csv, so run it after make signoff
-release:
-	signoff run $(SIGNOFF_CONFIG) --release --out build/signoff/release -j $(SIGNOFF_CORES) & frozen=$$!; \
-	signoff run $(ECO_CONFIG) --release --out build/signoff/eco_release -j $(SIGNOFF_CORES); eco=$$?; \
-	wait $$frozen; frozen=$$?; \
-	echo "make release: release 1.0 status $$frozen, release 1.1 status $$eco"; \
-	[ $$frozen -eq 0 ] && [ $$eco -eq 0 ]
+# Judge the built layout against the release bars, which compare its figures
+# with runs/signoff.csv, so run it after make signoff
+release: bench-source
+	signoff run $(SIGNOFF_CONFIG) --release --out build/signoff/release -j $(SIGNOFF_CORES)
 
 # Run what CI runs
 ci:
@@ -50,8 +53,6 @@ clean:
 
 -include flow/flow.mk
 -include flow/backend.mk
--include eco/eco.mk
--include area/area.mk
 
 # Hold the placed design to the floorplan and scan targets
 check-floorplan:

@@ -50,8 +50,9 @@
     "files": [
       "tb/reference_model.sv",
       "tests/cases/stage2_tables.sv",
-      "tb/axi_memory.sv",
-      "tb/stage2_checker_tb.sv"
+      "build/bench/tb/axi_memory.sv",
+      "build/bench/tb/stage2_checker_tb.sv",
+      "tests/axil_phase_check.sv"
     ],
     "inc": [],
     "data": [],

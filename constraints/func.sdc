@@ -48,7 +48,6 @@ set_load 4.0 [get_ports {cfg_phase scan_out*}]
 # Port budgets count from the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
-set cfg_clock [at_mean_arrival cfg_clk]
 
 # Lookup lanes
 set_input_delay {*}$core_clock -max 355 $lane_inputs
@@ -79,11 +78,24 @@ set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_clock -max 355 [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
 
-# AXI4-Lite slave
-set_input_delay {*}$cfg_clock -max 890 $axil_inputs
-set_input_delay {*}$cfg_clock -min 0 $axil_inputs
-set_output_delay {*}$cfg_clock -max 890 $axil_outputs
-set_output_delay {*}$cfg_clock -min 0 $axil_outputs
+# AXI4-Lite slave. The SoC's master runs on clk, clocked at the mean clk
+# arrival, with cfg_phase as its enable, so its budgets count from clk. The
+# master launches and samples only at the clk edges that end a cycle with
+# cfg_phase high, which are the rising edges of cfg_clk.
+set_input_delay {*}$core_clock -max 890 $axil_inputs
+set_input_delay {*}$core_clock -min 0 $axil_inputs
+set_output_delay {*}$core_clock -max 890 $axil_outputs
+set_output_delay {*}$core_clock -min 0 $axil_outputs
+
+# Two-cycle paths between the AXI4-Lite master's clk flip-flops and the
+# slave's cfg_clk registers: data launched at a cfg_clk edge is next sampled at
+# the following cfg_clk edge, 1,778 ps later, and the hold check stays at the
+# launching edge. The testbench's AXI4-Lite phase check asserts that the port's
+# inputs and outputs change only at those edges.
+set_multicycle_path -setup -start 2 -from $axil_inputs -to [get_clocks cfg_clk]
+set_multicycle_path -hold -start 1 -from $axil_inputs -to [get_clocks cfg_clk]
+set_multicycle_path -setup -end 2 -from [get_clocks cfg_clk] -to $axil_outputs
+set_multicycle_path -hold -end 1 -from [get_clocks cfg_clk] -to $axil_outputs
 
 # Both resets are asynchronous and enter two-stage synchronizers. Bound the
 # wire to the first stage to one core cycle, and drop the hold check, which

@@ -47,7 +47,6 @@ set_load 4.0 [get_ports cfg_phase]
 # Port budgets count from the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
-set cfg_clock [at_mean_arrival cfg_clk]
 
 # Scan data
 set_input_delay {*}$core_clock -max 4000 $scan_inputs
@@ -67,10 +66,11 @@ set_output_delay {*}$core_clock -max 4000 $axi_outputs
 set_output_delay {*}$core_clock -min 0 $axi_outputs
 set_output_delay {*}$core_clock -max 4000 [get_ports cfg_phase]
 set_output_delay {*}$core_clock -min 0 [get_ports cfg_phase]
-set_input_delay {*}$cfg_clock -max 4000 $axil_inputs
-set_input_delay {*}$cfg_clock -min 0 $axil_inputs
-set_output_delay {*}$cfg_clock -max 4000 $axil_outputs
-set_output_delay {*}$cfg_clock -min 0 $axil_outputs
+# The AXI4-Lite ports count from clk, like the SoC's master that drives them.
+set_input_delay {*}$core_clock -max 4000 $axil_inputs
+set_input_delay {*}$core_clock -min 0 $axil_inputs
+set_output_delay {*}$core_clock -max 4000 $axil_outputs
+set_output_delay {*}$core_clock -min 0 $axil_outputs
 
 # Both resets are asynchronous and enter two-stage synchronizers. Bound the
 # wire to the first stage to one functional core cycle, and drop the hold

@@ -22,11 +22,12 @@ set dropped [regsub -all -line {^set_(driving_cell|load) .*$} $text {} text]
 # Let clk reach the configuration registers through their gate. The model
 # writes arcs only for clocks that enter at a port, so with cfg_clk defined on
 # the gate the AXI4-Lite ports would get none. The arcs do not depend on the
-# period, and the top owns the two-cycle paths of that port.
+# period, and the top owns the two-cycle paths of that port, so the multicycle
+# paths, which name cfg_clk, go too.
 set merged [regsub {create_generated_clock -name cfg_clk [^\n]*\\\n[^\n]*\n} $text {} text]
-set renamed [regsub -all {at_mean_arrival cfg_clk} $text {at_mean_arrival clk} text]
-if {$dropped == 0 || $merged != 1 || $renamed == 0} {
-    error "constraints/func.sdc no longer has the driving cell, loads or cfg_clk lines that the views SDC edits"
+set multicycle [regsub -all -line {^set_multicycle_path .*$} $text {} text]
+if {$dropped == 0 || $merged != 1 || $multicycle != 4} {
+    error "constraints/func.sdc no longer has the driving cell, loads, cfg_clk or multicycle lines that the views SDC edits"
 }
 set views_sdc [open $views_dir/views_$corner.sdc w]
 puts $views_sdc $text

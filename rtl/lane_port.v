@@ -22,7 +22,8 @@ module lane_port #(
     output wire         rsp_valid,
     output wire [63:0]  rsp_data,
 
-    output wire         idle
+    output wire         idle,
+    output wire         checked_idle
 );
 
     localparam LOOKUP_WIDTH = 101;
@@ -36,6 +37,8 @@ module lane_port #(
     reg                    ready_q;
     reg  [COUNT_WIDTH-1:0] outstanding_q;
     reg                    idle_q;
+    reg  [COUNT_WIDTH-1:0] checked_q;
+    reg                    checked_idle_q;
 
     wire                   accept;
     wire [1:0]             bank;
@@ -48,6 +51,10 @@ module lane_port #(
     wire                   spare_valid_d;
     wire                   count_change;
     wire                   idle_d;
+    wire                   checked_accept;
+    wire                   checked_response;
+    wire                   checked_change;
+    wire                   checked_idle_d;
 
     assign accept = req_valid & ready_q;
 
@@ -103,6 +110,25 @@ module lane_port #(
         end
     end
 
+    // Count the lookups accepted with ENABLE set and not yet answered, which
+    // are those whose verdict is not disabled (5). The walker reloads its
+    // copy of the table base only while no lane holds one.
+    assign checked_accept = accept & enable;
+    assign checked_response = response_valid & (response_data[38:36] != 3'd5);
+    assign checked_change = checked_accept ^ checked_response;
+    assign checked_idle_d = checked_change ? (checked_response & (checked_q == {{(COUNT_WIDTH-1){1'b0}}, 1'b1})) : checked_idle_q;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            checked_q <= {COUNT_WIDTH{1'b0}};
+            checked_idle_q <= 1'b1;
+        end else begin
+            if (checked_change)
+                checked_q <= checked_accept ? checked_q + {{(COUNT_WIDTH-1){1'b0}}, 1'b1} : checked_q - {{(COUNT_WIDTH-1){1'b0}}, 1'b1};
+            checked_idle_q <= checked_idle_d;
+        end
+    end
+
     // drive the response word, zero while invalid
     assign rsp_valid = response_valid;
     assign rsp_data = {16'd0, response_data[46:39], 1'b0, response_data[38:0]} & {64{response_valid}};
@@ -112,5 +138,6 @@ module lane_port #(
     assign lookup_target = head_q[ENTRY_WIDTH-1:LOOKUP_WIDTH];
     assign lookup_data = head_q[LOOKUP_WIDTH-1:0];
     assign idle = idle_q;
+    assign checked_idle = checked_idle_q;
 
 endmodule

@@ -127,6 +127,7 @@ module stage2_checker #(
     // Lanes
 
     wire [3:0]   lane_idle;
+    wire [3:0]   lane_checked_idle;
     wire [3:0]   lookup_valid;
     wire [15:0]  lookup_target;
     wire [403:0] lookup_data;
@@ -156,7 +157,8 @@ module stage2_checker #(
                 .response_data  (response_data[47*l +: 47]),
                 .rsp_valid      (lane_rsp_valid[l]),
                 .rsp_data       (lane_rsp_data[64*l +: 64]),
-                .idle           (lane_idle[l])
+                .idle           (lane_idle[l]),
+                .checked_idle   (lane_checked_idle[l])
             );
         end
     endgenerate
@@ -321,6 +323,7 @@ module stage2_checker #(
     wire         cache_rsp_valid;
     wire [41:0]  cache_rsp_data;
     wire         lanes_idle;
+    wire         checks_idle;
     wire         walker_idle;
     wire         banks_idle;
 
@@ -364,7 +367,7 @@ module stage2_checker #(
         .cache_rsp_valid   (cache_rsp_valid),
         .cache_rsp_data    (cache_rsp_data),
         .owner_base        (owner_base),
-        .lanes_idle        (lanes_idle),
+        .checks_idle       (checks_idle),
         .walker_idle       (walker_idle),
         .busy_contexts     (busy_contexts)
     );
@@ -431,6 +434,7 @@ module stage2_checker #(
     // Invalidation
 
     assign lanes_idle = &lane_idle;
+    assign checks_idle = &lane_checked_idle;
     assign banks_idle = &bank_idle;
 
     inval_engine u_inval_engine (

@@ -45,7 +45,7 @@ module walker #(
     input  wire [41:0]        cache_rsp_data,
 
     input  wire [35:0]        owner_base,
-    input  wire               lanes_idle,
+    input  wire               checks_idle,
     output wire               walker_idle,
     output wire [4:0]         busy_contexts
 );
@@ -817,9 +817,10 @@ module walker #(
         end
     end
 
-    // Reload the table base while no lookup is in flight
+    // Reload the table base while no lookup accepted with ENABLE set is in
+    // flight, so that lookups answered disabled do not hold the old copy
     always @(posedge clk) begin
-        if (lanes_idle)
+        if (checks_idle)
             owner_base_q <= owner_base;
     end
 

@@ -4,7 +4,6 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 config=signoff/stage2_checker.toml
-eco_config=signoff/stage2_checker_eco.toml
 cores=${CI_CORES:-8}
 passed=0
 failed=0
@@ -51,6 +50,9 @@ signoff_verdict() {
 mkdir -p build/ci
 start=$SECONDS
 
+# Patch the testbench copy that the function checks run
+count step bench-source make bench-source
+
 # Start the function checks beside the flow. The goals wait for the full
 # sign-off run, since the die area is measured only on the routed layout
 # and a run without it fails every goal.
@@ -68,14 +70,6 @@ step early signoff_verdict "$config" build/ci/early -j "$flow_cores" --early bui
 early_job=$!
 count step floorplan make check-floorplan
 count wait "$early_job"
-
-# Check release 1.1's patched copy: its testbench, coverage and mutants, and
-# the four-state simulation of its RTL
-count step eco-source make eco-source
-step eco-function signoff_verdict "$eco_config" build/ci/eco_function -j "$cores" --only lock,design,bench,coverage,mutants &
-eco_function_job=$!
-count step eco-four-state env FOUR_STATE_RTL=build/eco/src/rtl FOUR_STATE_OUT=build/four_state_eco bash scripts/four_state_sim.sh
-count wait "$eco_function_job"
 
 count wait "$function_job"
 

@@ -3,20 +3,14 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# Judge release 1.0's layout, or the ECO's with 'eco'
-layout=${1:-frozen}
+# Judge the release's layout
+layout=${1:-release}
 case "$layout" in
-    frozen)
+    release)
         config=signoff/stage2_checker.toml
         flow=build/flow
         out=build/signoff/full
         rtl=rtl
-        ;;
-    eco)
-        config=signoff/stage2_checker_eco.toml
-        flow=build/eco/flow
-        out=build/signoff/eco_full
-        rtl=build/eco/src/rtl
         ;;
     *)
         echo "signoff: unknown layout $layout"

@@ -125,6 +125,12 @@ model = ["tb/macros/fakeram_256x128.v"]
 name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.v"]
 
+# Miss bandwidth in the testbench's miss window, where a read master that
+# issues one read every second cycle caps the rate at 500
+[[goal]]
+figure = "bench_reads_per_kcycle"
+min = 600
+
 [power]
 workload = "test=workload"
 

@@ -2115,6 +2115,7 @@ module stage2_checker_tb;
 
     task automatic test_cfg_reset();
         target_t hot [4][16];
+        target_t fresh [4][24];
         target_t walking;
         cfg_op_t op;
         cfg_result_t held;
@@ -2218,6 +2219,30 @@ module stage2_checker_tb;
                 queue_lookup(lane, tables::request_for(tables::with_access(hot[lane][$urandom_range(15)])));
         queue_lookup(1, tables::request_for(walking));
         wait_idle();
+
+        // Rewrite the base and ENABLE after cfg_rst_n alone, with the lanes
+        // idle inside the reset and busy in every cycle from before its release
+        note("cfg_rst_n alone, then OWNER_BASE and ENABLE written while lookups keep arriving");
+        for (int lane = 0; lane < 4; lane++)
+            for (int k = 0; k < 24; k++)
+                fresh[lane][k] = tables::make_target(KIND_OK, lane, $urandom_range(3), $urandom_range(3));
+        set_gaps(0);
+        assert_cfg_reset();
+        tick(RESET_SLACK + 20);
+        for (int lane = 0; lane < 4; lane++) begin
+            for (int i = 0; i < 300; i++)
+                queue_lookup(lane, tables::request_for(tables::with_access(hot[lane][$urandom_range(15)])));
+            foreach (fresh[lane][k])
+                queue_lookup(lane, tables::request_for(fresh[lane][k]));
+        end
+        tick(10);
+        release_cfg_reset();
+        set_owner_base(TABLE_BASE);
+        cfg_write(REG_CONTROL, 32'h1);
+        for (int lane = 0; lane < 4; lane++)
+            if (request_queue[lane].size() < 40)
+                fail("bench: lane ran short of lookups before ENABLE was set");
+        wait_idle();
         settle_faults();
     endtask
 
@@ -2227,6 +2252,7 @@ module stage2_checker_tb;
     task automatic test_config();
         target_t hot [4][8];
         target_t cold [4];
+        target_t fresh [4][24];
         cfg_op_t op;
         cfg_result_t result;
         bit [31:0] data;
@@ -2251,6 +2277,34 @@ module stage2_checker_tb;
         cfg_expect(REG_FAULT_DROPS, 32'h0);
         cfg_expect(REG_STATUS, 32'h1);
         cfg_expect(REG_WALKS, 32'd8);
+
+        // Run the power-up sequence with lookups arriving in every cycle
+        note("OWNER_BASE and ENABLE written while lookups keep arriving");
+        for (int lane = 0; lane < 4; lane++)
+            for (int k = 0; k < 24; k++)
+                fresh[lane][k] = tables::make_target(KIND_OK, lane, $urandom_range(3), $urandom_range(3));
+        set_gaps(0);
+        for (int lane = 0; lane < 4; lane++) begin
+            for (int i = 0; i < 300; i++)
+                queue_lookup(lane, tables::request_for(hot[lane][$urandom_range(7)]));
+            foreach (fresh[lane][k])
+                queue_lookup(lane, tables::request_for(fresh[lane][k]));
+        end
+        tick(20);
+        set_owner_base(TABLE_BASE);
+        cfg_write(REG_CONTROL, 32'h1);
+        for (int lane = 0; lane < 4; lane++)
+            if (request_queue[lane].size() < 40)
+                fail("bench: lane ran short of lookups before ENABLE was set");
+        wait_idle();
+        settle_faults();
+
+        // Return to the reset state for the checks below
+        cfg_write(REG_CONTROL, 32'h0);
+        set_owner_base(48'h0);
+        invalidate(2'd3, 16'h0, 6'd0, 36'h0);
+        for (int i = 0; i < 8; i++)
+            verdict_count[i] = 0;
 
         note("read and write, fields and strobes");
         cfg_write(REG_CONTROL, 32'hFFFF_FFFF);
