@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/stage2_checker.toml
 
-.PHONY: all lint bench bench-source model signoff release ci check check-floorplan four-state scan-sim clean
+.PHONY: all lint bench bench-source check-axil-paths model signoff release ci check check-floorplan four-state scan-sim clean
 
 all: place
 
@@ -57,6 +57,11 @@ clean:
 # Hold the placed design to the floorplan and scan targets
 check-floorplan:
 	openroad -no_init -exit scripts/check_floorplan.tcl
+
+# Hold the AXI4-Lite port's two-cycle paths to cfg_clk registers alone, on
+# the synthesized netlist (or the database in AXIL_ODB)
+check-axil-paths: build/flow/synth.odb
+	openroad -threads 4 -no_init -exit scripts/check_axil_paths.tcl
 
 # CI checks: function, flow through global placement, early sign-off, floorplan
 check:

@@ -51,8 +51,7 @@
       "tb/reference_model.sv",
       "tests/cases/stage2_tables.sv",
       "build/bench/tb/axi_memory.sv",
-      "build/bench/tb/stage2_checker_tb.sv",
-      "tests/axil_phase_check.sv"
+      "build/bench/tb/stage2_checker_tb.sv"
     ],
     "inc": [],
     "data": [],

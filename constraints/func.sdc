@@ -90,8 +90,8 @@ set_output_delay {*}$core_clock -min 0 $axil_outputs
 # Two-cycle paths between the AXI4-Lite master's clk flip-flops and the
 # slave's cfg_clk registers: data launched at a cfg_clk edge is next sampled at
 # the following cfg_clk edge, 1,778 ps later, and the hold check stays at the
-# launching edge. The testbench's AXI4-Lite phase check asserts that the port's
-# inputs and outputs change only at those edges.
+# launching edge. The proof is in scripts/check_axil_paths.tcl, which also
+# checks that only cfg_clk registers meet the port.
 set_multicycle_path -setup -start 2 -from $axil_inputs -to [get_clocks cfg_clk]
 set_multicycle_path -hold -start 1 -from $axil_inputs -to [get_clocks cfg_clk]
 set_multicycle_path -setup -end 2 -from [get_clocks cfg_clk] -to $axil_outputs

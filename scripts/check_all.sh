@@ -69,6 +69,7 @@ count step flow make ci-place "FLOW_OPENROAD=openroad -threads $flow_cores -no_i
 step early signoff_verdict "$config" build/ci/early -j "$flow_cores" --early build/flow/global_place.odb &
 early_job=$!
 count step floorplan make check-floorplan
+count step axil-paths make check-axil-paths
 count wait "$early_job"
 
 count wait "$function_job"
