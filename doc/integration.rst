@@ -269,7 +269,7 @@ full behaviour is in :doc:`interface`, section "Clocks and resets".
    * - AXI4-Lite slave, ``cfg_phase``
      - keep running
      - ready low, with a transfer in progress abandoned, and ``cfg_phase``
-       high
+       high. Reset your AXI4-Lite master with ``cfg_rst_n``.
 
 Supply and power grid
 ---------------------

@@ -231,7 +231,7 @@ its fields. With ``q = ipa[47:12]`` (the IPA page) and ``p`` the host page:
 Lookups spread across the banks when each TLB bank and each ownership bank
 receives at most one lookup per cycle. A lookup whose response is disabled
 goes to TLB bank ``q[1:0] ^ vmid[1:0]`` and to the ownership bank equal to its
-lane number.
+lane number, and is answered in 8 cycles like a hit.
 
 Stage-2 tables
 --------------
@@ -397,7 +397,7 @@ order in which the records enter the queue.
      - 
    * - 99:98
      - ``access``
-     - 
+     - the request's ``access`` field as sent
    * - 102:100
      - ``verdict``
      - 1 to 4, as in the response
@@ -429,7 +429,8 @@ valids, and only once the previous response of the same direction has been
 accepted. Byte strobes are honoured. A read of an address not
 listed returns zero with ``SLVERR``, and a write to it is ignored with
 ``SLVERR``. A write to a read-only register is ignored with ``OKAY``. Address
-bits 1:0 are ignored.
+bits 1:0 are ignored. Bits not listed read zero, and writes to them are
+ignored.
 
 .. list-table::
    :header-rows: 1
@@ -488,7 +489,8 @@ bits 1:0 are ignored.
 are reset by ``rst_n``.
 
 A lookup is checked when ``ENABLE`` was set in the cycle it was accepted, and
-otherwise answered with the verdict disabled. The walker uses its own copy of
+otherwise answered with the verdict disabled. A write takes effect at the edge
+that ends its handshake. The walker uses its own copy of
 the ownership table base, which it reloads from the registers only in cycles
 where no lookup is in flight. To change the base, write it, then issue an
 invalidation of kind all: the drain reloads the copy, and the sweep removes the
@@ -500,7 +502,9 @@ Clocks and resets
 Both resets are asynchronous at the ports and are synchronized to ``clk``
 inside the block, so ``clk`` must run while they are asserted. Assert both
 together at power-up, each for at least 8 cycles of ``clk``. Each can also be
-asserted alone.
+asserted alone. A reset acts after its synchronizer: a port may still complete
+transfers at the first four rising edges of ``clk`` after its pin falls, and
+lookups taken then are lost like those in flight.
 
 .. list-table::
    :header-rows: 1
@@ -510,7 +514,8 @@ asserted alone.
      - ``rst_n`` alone
      - ``cfg_rst_n`` alone
    * - lanes
-     - ready low from the assertion until the start-up sweep has finished
+     - ready low from the assertion, once past the synchronizer, until the
+       start-up sweep has finished
        (about 520 cycles after release); lookups in flight are lost, and no
        response is sent for them
      - keep running; lookups accepted before the reset finish normally;
@@ -529,7 +534,8 @@ asserted alone.
      - keeps running; outstanding reads are not affected
    * - AXI4-Lite slave
      - keeps running
-     - ready low while asserted; a transfer in progress is abandoned
+     - ready low while asserted; a transfer in progress is abandoned. Reset
+       your AXI4-Lite master with ``cfg_rst_n``
    * - ``cfg_clk`` and ``cfg_phase``
      - keep running
      - ``cfg_clk`` follows ``clk`` and ``cfg_phase`` is high while

@@ -173,7 +173,8 @@ reads one index of every cache and writes it back with matching entries
 cleared; the engine issues a step every second cycle for indices 0 to 255
 (TLB banks ignore indices above 63). The engine counts eight more cycles after
 the last step, so that the last write has landed in every cache, then raises
-``inval_ready`` for one cycle and opens the lanes in the same cycle. Its
+``inval_ready`` for one cycle and opens the lanes, so ``lane_req_ready`` rises
+in the next cycle. Its
 registered copy of ``inval_valid`` is masked in that cycle, so the completed
 command does not start a second run, and a new command that is already valid
 starts two cycles later. The same sweep, of kind all, runs after every release
@@ -457,7 +458,8 @@ rate. Each context has one read in flight, so the contexts bound the
 sustained rate at 8 / (L + c) reads a cycle, where L is the fabric's read
 latency and c the cycles that a context spends between a beat and its next
 read. In the testbench's miss window (``miss_storm``: ``arready`` always high,
-latency 1 or 2 cycles) release 1.1 measured 675 reads per 1,000 cycles, and
+latency 1 or 2 cycles, with the misses spread across the four TLB banks)
+release 1.1 measured 675 reads per 1,000 cycles, and
 718 at a fixed latency of 1 cycle, so c is about 10 cycles. At that latency
 the read master no longer binds, and the rate can exceed 500 only with a
 master that sends a read in consecutive cycles. The ECO's goal asks for at

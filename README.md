@@ -104,7 +104,7 @@ extraction and the project's scripts on that run, "sign-off" figures from
 
 | target | limit | release 1.0 | release 1.1 | source |
 |---|---|---|---|---|
-| address handshakes per 1,000 cycles in `miss_storm` (`bench_reads_per_kcycle`) | at least 600, the plan's figure for two entries | 500 | 675 | sign-off, bench run `miss_storm` |
+| address handshakes per 1,000 cycles in `miss_storm`, with the misses spread across the four TLB banks (`bench_reads_per_kcycle`) | at least 600, the plan's figure for two entries | 500 | 675 | sign-off, bench run `miss_storm` |
 | sustained lookups per 1,000 cycles | at least 4,000 | 4,000 | 4,000 | sign-off, bench run `workload` |
 | hit latency | at most 8 cycles | 8 | 8 | sign-off, bench run `workload` |
 | setup slack, SS and FF, both modes | not negative | +5.1 ps at SS | +4.5 ps at SS, +160.1 ps at FF; sign-off +4.482 ps (func, SS), +159.6 ps (func, FF), shift +827 ps | flow; sign-off |
