@@ -128,8 +128,9 @@ paths of crossings 1, 2 and 3 had 136.7, 354.0 and 150.7 ps of slack at SS.
        line from the wrong table and caches it.
      - high
      - The walker keeps its own copy of the base and reloads it only while no
-       lookup is in flight.
-     - bench run ``cfg_reset``
+       lookup accepted with ``ENABLE`` set is in flight, so lookups answered
+       disabled do not hold the copy at the reset value.
+     - bench runs ``cfg_reset`` and ``config``
    * - S4
      - A configuration reset alone clears the AXI outstanding counts, and a
        later core reset then ends the discard phase early.

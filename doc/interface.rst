@@ -491,10 +491,13 @@ are reset by ``rst_n``.
 A lookup is checked when ``ENABLE`` was set in the cycle it was accepted, and
 otherwise answered with the verdict disabled. A write takes effect at the edge
 that ends its handshake. The walker uses its own copy of
-the ownership table base, which it reloads from the registers only in cycles
-where no lookup is in flight. To change the base, write it, then issue an
-invalidation of kind all: the drain reloads the copy, and the sweep removes the
-lines that were fetched from the old table.
+the ownership table base, which it reloads from the registers in every cycle
+in which no lookup accepted with ``ENABLE`` set is in flight. A lookup accepted
+after ``OWNER_BASE`` and then ``CONTROL`` have been written is therefore checked
+against the written table, however many lookups were answered disabled before.
+To change the base while enabled, write it, then issue an invalidation of kind
+all: the drain reloads the copy, and the sweep removes the lines that were
+fetched from the old table.
 
 Clocks and resets
 -----------------

@@ -362,6 +362,10 @@ upwards.
    * - ``lanes_idle``, ``walker_idle``, ``banks_idle``
      - units, ``inval_engine``
      - drain conditions, each from a register
+   * - ``checks_idle``
+     - lanes, walker
+     - no lane holds a lookup accepted with ``ENABLE`` set, each from a
+       register
    * - ``enable``, ``owner_base[35:0]``
      - ``config_regs``, lanes and walker
      - ``ENABLE`` and the table base page, on ``cfg_clk``
@@ -410,7 +414,9 @@ round robin among the contexts that need one, and each returning beat goes to
 the context named by its ID. The walk cache is filled with the level-2 table
 descriptor of every walk that reads one. The walker's copy of the ownership
 table base is loaded from ``config_regs`` in every cycle where no lane has a
-lookup outstanding.
+lookup outstanding that was accepted with ``ENABLE`` set. Each lane port counts
+those lookups beside all of its outstanding ones, and a response whose verdict
+is not disabled ends one.
 
 A new TLB walk first looks up the walk cache, three cycles ahead of its first
 read. A hit starts the walk at level 3 with the cached table. The walker never

@@ -75,7 +75,16 @@ The checks below apply in every cycle once the power-up reset has acted.
   and only after every lookup accepted before it has been answered.
 
 The AXI4-Lite master runs on the ``clk`` edges that follow a cycle with
-``cfg_phase`` high, which are the ``cfg_clk`` rising edges.
+``cfg_phase`` high, which are the ``cfg_clk`` rising edges. The constraints
+rest on the same behaviour: they time the port from ``clk`` as two-cycle
+paths with the hold check at the launching edge. That is true when the
+SoC's master changes and samples the port only at those edges, which the
+Integration notes ask of it, and when only ``cfg_clk`` registers meet the port
+inside the block. ``make check-axil-paths`` (a CI step) checks the second half
+on the synthesized netlist: no AXI4-Lite input reaches a ``clk`` register or an
+output, and no ``clk`` register reaches an AXI4-Lite output. It failed as it
+should on a copy of the netlist with one configuration register moved onto
+``clk``.
 
 The bench allows the block a few cycles where the Interface page states a
 condition that a registered design reaches a little later:
@@ -213,7 +222,11 @@ bits below a block's size, and record bits 31:18.
        answered disabled. A write waiting for its response is abandoned, the
        AXI4-Lite ready signals stay low, and a read and a write presented
        during the reset are taken just after it. Then the block is enabled
-       again and checked.
+       again and checked. Last, ``cfg_rst_n`` is asserted alone with the lanes
+       idle inside the reset, lookups arrive on every lane in every cycle from
+       before its release, and ``OWNER_BASE`` and ``ENABLE`` are written again:
+       the lookups accepted after ``ENABLE`` must be checked against the
+       written table.
      - R3, S3
    * - ``config``
      - Every register's reset value, read and write, byte strobes, read-zero
@@ -223,20 +236,30 @@ bits below a block's size, and record bits 31:18.
        data comes after its address, slow B and R handshakes, ``STATUS`` with
        four walks busy and during a command (0x2), ``WALKS`` (8), lookups
        disabled and enabled, and ``ENABLE`` cleared with lookups in flight.
-     -
+       The power-up sequence runs with lookups on every lane in every cycle:
+       ``OWNER_BASE`` and then ``CONTROL`` are written while lookups answered
+       disabled keep arriving, and the lookups accepted after ``ENABLE`` must
+       be checked against the written table.
+     - S3
 
 Running
 -------
 
 Once the sign-off configuration lists the bench, you run every run with::
 
+    make bench-source
     signoff run signoff/stage2_checker.toml --only design,bench --out build/signoff_bench
 
-To build and run the bench yourself, use Verilator from the repository root::
+The bench is the testbench in ``tb/`` with the read master's patch
+(``eco/testbench.patch``) applied; ``make bench-source`` writes that copy to
+``build/bench/tb``. To build and run the bench yourself, use Verilator from the
+repository root::
 
+    make bench-source
     verilator --binary --timing -Wno-fatal -j 4 --top-module stage2_checker_tb \
         --Mdir build/bench/obj tb/macros/*.v rtl/*.v tb/reference_model.sv \
-        tests/cases/stage2_tables.sv tb/axi_memory.sv tb/stage2_checker_tb.sv
+        tests/cases/stage2_tables.sv build/bench/tb/axi_memory.sv \
+        build/bench/tb/stage2_checker_tb.sv
     build/bench/obj/Vstage2_checker_tb +test=workload +period_ns=0.889
 
 The sign-off runs are the nine tests and three of them again with other

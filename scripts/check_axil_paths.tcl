@@ -1,17 +1,10 @@
-# Structural half of the proof for the AXI4-Lite two-cycle paths
-#
-# constraints/func.sdc times the AXI4-Lite port from clk, the clock of the
-# SoC's master, with two-cycle setup and same-edge hold paths to and from the
-# slave's cfg_clk registers. Those paths are true when (1) the master, which
-# runs on clk with cfg_phase as its enable, changes and samples the port only
-# at the clk edges that end a cycle with cfg_phase high, which are the rising
-# edges of cfg_clk (the integration notes ask this of the SoC, and the clock
-# gate's enable is the cfg_phase register), and (2) the block's side of the
-# port holds only cfg_clk registers. This script checks (2) on a netlist: no
-# AXI4-Lite input reaches a clk register or an output port, no clk register
-# reaches an AXI4-Lite output, and both directions do reach cfg_clk
-# registers. It exits with an error otherwise.
+# AXI4-Lite port register check
 
+# The two-cycle AXI4-Lite paths of constraints/func.sdc are true only while
+# cfg_clk registers alone meet the port, so this fails on any path from or to
+# a clk register, or straight through the block.
+
+# Load the synthesized netlist, or the database in AXIL_ODB
 if {![info exists ::env(AXIL_ODB)]} {
     set ::env(AXIL_ODB) build/flow/synth.odb
 }
@@ -21,6 +14,7 @@ read_db $::env(AXIL_ODB)
 set ::clock_tree_built 0
 read_sdc constraints/func.sdc
 
+# Collect the port
 set axil_inputs [get_ports {s_axil_awvalid s_axil_awaddr* s_axil_wvalid s_axil_wdata* s_axil_wstrb* s_axil_bready s_axil_arvalid s_axil_araddr* s_axil_rready}]
 set axil_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp* s_axil_arready s_axil_rvalid s_axil_rdata* s_axil_rresp*}]
 if {[llength $axil_inputs] != 65 || [llength $axil_outputs] != 41} {
@@ -31,6 +25,7 @@ proc count_paths {args} {
     return [llength [find_timing_paths {*}$args -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]]
 }
 
+# Count endpoints in each direction
 set failed 0
 foreach {label expect from to} [list \
         "AXI4-Lite inputs to clk registers" none $axil_inputs [get_clocks clk] \
