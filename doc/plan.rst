@@ -740,6 +740,10 @@ a margin of 4 ps, with setup kept at a margin of 2 ps.
 Read master ECO
 ---------------
 
+Release 1.2 places and routes the read master's RTL afresh with the rest of
+the block, so this section describes release 1.1's layout alone, whose stages
+run at commit 07f3941.
+
 Release 1.1 changes the read master on release 1.0's routed layout, without a
 new placement. The patched RTL (``eco/read_master.patch``) is synthesized with
 release 1.0's script and settings. The registers and macro inputs whose next
@@ -860,8 +864,8 @@ The TLB bank input queue can also lose its fourth entry. Three entries cover
 its credit loop, and the fourth only absorbs a cycle of stall, which no
 requirement counts.
 
-Both changes were written as RTL (``area/``) and synthesized with release
-1.0's script and settings. The result passes release 1.1's testbench with
+Both changes were written as RTL (``area/``, whose targets run at commit
+7ed50e7) and synthesized with release 1.0's script and settings. The result passes release 1.1's testbench with
 4,000 lookups per 1,000 cycles, an 8-cycle hit and 668 reads per 1,000
 cycles. It has 2,788 fewer flip-flops than release 1.1 and 762 um2 less
 placed area, of which the crossbars give 558 um2. The shared entry needs a
@@ -872,6 +876,6 @@ utilization the outline would be 205.416 x 328.860 um, 67,553 um2, which is
 a pipeline stage, a credit loop or a behaviour at the ports.
 
 A new layout for less than 3% of the die is not worth its cost, so no
-release was built from these changes. Releases 1.0 and 1.1 keep the outline
-of the floorplan section, three entries per sender and four in each TLB bank
+release was built from these changes. Every release keeps the outline of
+the floorplan section, three entries per sender and four in each TLB bank
 input queue.
