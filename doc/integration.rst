@@ -7,14 +7,14 @@ per root complex, each with its lookup lanes against the IOMMU. The ports and
 what is seen at them are specified in :doc:`interface`, and the pipeline,
 clocking and floorplan behind them in :doc:`plan`.
 
-The block is signed off: sign-off gave SIGNOFF PASS with the release bars on
-the third routed layout, which ``make final`` built from a clean checkout of
-commit 691dfdf in the fixed 1.6:1 outline (run record "Clean make signoff of
-the third layout", second run, sign-off at commit 131ec0a). The views of
-commit b39637a are byte for byte that build's. Each table names the run it
-comes from. A later layout will change the figures in
-the tables, but not the edge of each port, the port budgets, the supply
-layers or the set of views.
+These notes describe release 1.2 of the block. Releases 1.0 and 1.1 are
+withdrawn. The layout of release 1.2 was built by ``make final views`` from a
+clean clone of commit 7321cc0, and its LEF and Liberty models are committed at
+commit 4d7cc06. The LEF is byte for byte that of release 1.0. The block is
+signed off. Its sign-off run at commit 4d7cc06, with ``--record``, passed 29
+checks and ended with SIGNOFF PASS. Each table names the run it comes from. A
+later layout will change the figures in the tables, but not the edge of each
+port, the port budgets, the supply layers or the set of views.
 
 Outline and pins
 ----------------
@@ -24,7 +24,7 @@ the west edge, the AXI4 read master on the east edge, and the AXI4-Lite slave,
 clock, resets and scan on the south edge. The north edge has no pins. Signals
 use M1 to M7, and M8 and M9 carry only the supply mesh.
 
-.. list-table:: Outline (third layout, commit b39637a)
+.. list-table:: Outline (release 1.2 layout, clean-clone run of commit 7321cc0)
    :header-rows: 1
    :widths: 40 60
 
@@ -35,13 +35,13 @@ use M1 to M7, and M8 and M9 carry only the supply mesh.
    * - core
      - 205.308 x 329.94 um, 1.08 um inside the die edge on every side
    * - cells, taps and macros
-     - 59.3% of the core after routing
+     - 59.1% of the core after routing
 
 Every pin is 0.2 um deep at the die edge. Pins alternate between two layers
 and are ordered by lane and bit. The spans are measured from the south-west
 corner of the die.
 
-.. list-table:: Pin edges (third layout, commit b39637a)
+.. list-table:: Pin edges (release 1.2 views, commit 4d7cc06)
    :header-rows: 1
    :widths: 10 22 12 56
 
@@ -76,12 +76,12 @@ Port budgets
 
 A budget is the part of the period that you may use outside the block, from
 the clock edge at your launching flip-flop to an input pin, or from an output
-pin to your capturing flip-flop with its setup. Budgets count from the
-mean clock arrival at the block's registers, so your flip-flops on these paths
+pin to your capturing flip-flop with its setup. Budgets count from the mean
+``clk`` arrival at the block's registers, and your flip-flops on these paths
 must be clocked at that arrival (see `Clock`_). Every minimum delay is 0 ps,
 and every input is driven by a BUFx2_ASAP7_75t_R in the block's constraints.
-The budgets are the specification's, as set in ``constraints/func.sdc`` and
-``constraints/shift.sdc``.
+The budgets are those of the specification, as set in ``constraints/func.sdc``
+and ``constraints/shift.sdc``.
 
 .. list-table:: Port budgets in ``func`` (ps)
    :header-rows: 1
@@ -113,7 +113,8 @@ The budgets are the specification's, as set in ``constraints/func.sdc`` and
      - ``s_axil_*`` valid, address, data, strobe and ready inputs
      - ``s_axil_*`` ready, valid, read data and response outputs
      - 890 of 1,778
-     - ``cfg_clk``, 4 fF
+     - ``clk`` at the edges where ``cfg_clk`` rises, chosen by
+       ``cfg_phase``, 4 fF
    * - divided-clock phase
      -
      - ``cfg_phase``
@@ -130,15 +131,20 @@ The budgets are the specification's, as set in ``constraints/func.sdc`` and
      - 889
      - first synchronizer stage
 
-``scan_en`` is held low in ``func``. The resets are asynchronous, so they carry
-only a maximum delay of 889 ps from the pin to the first synchronizer stage,
-without clock latency, and no hold check. In ``shift`` every port gets
-4,000 ps of the 10 ns period.
+The AXI4-Lite budgets assume that your master runs on ``clk`` with
+``cfg_phase`` as its enable, so that it launches and samples only at the
+``clk`` edges where ``cfg_clk`` rises (see `Divided clock and cfg_phase`_).
+The paths to and from the block's ``cfg_clk`` registers are constrained as
+two-cycle paths for setup and as same-edge paths for hold.
 
-Sign-off measured the registers on port paths within 21.9 ps of the mean
-arrival at SS and 14.6 ps at FF (third layout, sign-off run at commit
-131ec0a). Count this as
-skew between your flip-flops and the block's.
+``scan_en`` is held low in ``func``. The resets are asynchronous, and their
+delay to the first synchronizer stage is a maximum only, without clock latency
+and without a hold check. In ``shift`` every port gets 4,000 ps of the 10 ns
+period.
+
+In the sign-off run at commit 4d7cc06, the ``clk`` registers on port paths
+are within 13.4 ps of the mean arrival at SS and within 8.5 ps at FF. Count
+this as skew between your flip-flops and the block's.
 
 Clock
 -----
@@ -147,7 +153,7 @@ Clock
 ownership band, on M7. The clock trunk runs from there to a root in the centre
 of the block. The block has no other clock input.
 
-.. list-table:: Clock arrival behind the ``clk`` pin (ps, third layout: means from the sign-off run at commit 131ec0a, the rest from ``make clock-report``)
+.. list-table:: Clock arrival behind the ``clk`` pin (ps, release 1.2: means from the sign-off run at commit 4d7cc06, the rest from ``scripts/clock_report.tcl`` on the layout of the clean-clone run of commit 7321cc0)
    :header-rows: 1
    :widths: 16 12 18 18 18 18
 
@@ -159,32 +165,32 @@ of the block. The block has no other clock input.
      - skew
    * - ``clk``
      - SS
-     - 298.0
-     - 270.8
-     - 337.8
-     - 67.0
+     - 311.5
+     - 284.5
+     - 333.8
+     - 49.3
    * - ``clk``
      - FF
-     - 212.1
-     - 189.6
-     - 247.2
-     - 57.6
+     - 225.8
+     - 202.8
+     - 242.5
+     - 39.7
    * - ``cfg_clk``
      - SS
-     - 335.4
-     - 333.0
-     - 337.0
-     - 4.0
+     - 342.4
+     - 339.6
+     - 345.3
+     - 5.7
    * - ``cfg_clk``
      - FF
-     - 234.6
-     - 232.2
-     - 235.6
-     - 3.4
+     - 242.4
+     - 240.2
+     - 244.5
+     - 4.3
 
-The means are from the sign-off run, and the earliest, latest and skew from
-``make clock-report`` on the final extraction. Earliest, latest and skew count
-every register and macro clock pin.
+The earliest, latest and skew columns are taken on the final extraction and
+count every register and macro clock pin. ``make clock-report`` runs
+``scripts/clock_report.tcl``.
 
 Use the mean arrival of ``clk`` as the insertion delay of the ``clk`` pin when
 you build the SoC clock tree, and as its source latency when you time the SoC
@@ -198,7 +204,7 @@ the ``clk`` pin, and ``clk`` carries ``min_clock_tree_path`` and
 you time with them. When you time with the netlist and SPEF, propagate the
 block's own tree and add none either.
 
-.. list-table:: Clock tree arcs of ``clk`` in the Liberty models, rising edge (ps, views of the third layout, commit b39637a)
+.. list-table:: Clock tree arcs of ``clk`` in the Liberty models, rising edge (ps, release 1.2 views, commit 4d7cc06)
    :header-rows: 1
    :widths: 30 35 35
 
@@ -206,11 +212,11 @@ block's own tree and add none either.
      - ``min_clock_tree_path``
      - ``max_clock_tree_path``
    * - ``stage2_checker_slow``
-     - 240.9
-     - 348.7
+     - 254.3
+     - 357.0
    * - ``stage2_checker_fast``
-     - 171.6
-     - 257.0
+     - 184.4
+     - 255.2
 
 These include the 5% timing derates of the constraints, so they span wider
 than the arrivals in the table above.
@@ -221,12 +227,11 @@ Divided clock and ``cfg_phase``
 ``cfg_clk`` is made inside the block by a clock gate whose enable toggles every
 ``clk`` cycle. It rises on every second rising edge of ``clk`` (1,778 ps) and
 is high for half a ``clk`` period. It does not leave the block. The AXI4-Lite
-slave runs on it, and its budget counts from the mean ``cfg_clk`` arrival in
-the table above.
+slave runs on it.
 
 ``cfg_phase`` is high in the ``clk`` cycle that ends on a rising edge of
-``cfg_clk``. Run your AXI4-Lite master from ``clk`` with ``cfg_phase`` as its
-enable, or align your own divider to it. While ``cfg_rst_n`` is asserted,
+``cfg_clk``. Use it as the enable of your AXI4-Lite master on ``clk``, or
+align your own divider to it. While ``cfg_rst_n`` is asserted,
 ``cfg_clk`` follows ``clk`` and ``cfg_phase`` is high. After release it
 alternates, starting high in the first cycle.
 
@@ -264,7 +269,7 @@ full behaviour is in :doc:`interface`, section "Clocks and resets".
      - keep running, but the block reads as disabled
    * - AXI4 read master
      - finishes the address handshakes of the addresses that it holds (up to
-       two in release 1.1) and discards every beat of an earlier read
+       two) and discards every beat of an earlier read
      - keeps running
    * - AXI4-Lite slave, ``cfg_phase``
      - keep running
@@ -278,7 +283,7 @@ The block has one supply, ``VDD`` and ``VSS``. Both nets are pins on M8 and
 M9. The M9 straps run across the core from south to north and the M8 straps
 from west to east, at the pitches below.
 
-.. list-table:: Supply pins (third layout, commit b39637a)
+.. list-table:: Supply pins (release 1.2 views, commit 4d7cc06)
    :header-rows: 1
    :widths: 14 14 18 18 18 18
 
@@ -308,11 +313,11 @@ them.
 
 The specification's limit is a static drop of 2% of 0.7 V on each rail, and it
 is shared between the block and the SoC grid, because their drops add. The
-sign-off analysis ran on the ``workload`` power at TT, 147.5 mW a block, which
-counts 3 mW on top of each macro's Liberty power as its full-load figure.
-Eight blocks therefore draw about 1.18 W.
+sign-off run at commit 4d7cc06 analysed the drop with the ``workload`` power
+at TT. This is 147.4 mW a block and counts 3 mW on top of the Liberty power of
+each macro as its full-load figure. Eight blocks draw about 1.18 W.
 
-.. list-table:: Static IR drop (third layout, sign-off run at commit 131ec0a)
+.. list-table:: Static IR drop (release 1.2, sign-off run at commit 4d7cc06)
    :header-rows: 1
    :widths: 14 30 28 28
 
@@ -321,13 +326,13 @@ Eight blocks therefore draw about 1.18 W.
      - worst place
      - left for the SoC grid
    * - ``VDD``
-     - 6.76 mV (0.97%)
-     - low fault queue register file
-     - 7.24 mV (1.03%)
+     - 7.87 mV (1.12%)
+     - clock buffer ``clock_branch3_5`` at (21.5, 104.5) um
+     - 6.13 mV (0.88%)
    * - ``VSS``
-     - 7.56 mV (1.08%)
-     - clock buffer ``clock_branch3_4`` at (21.5, 104.2) um
-     - 6.44 mV (0.92%)
+     - 7.76 mV (1.11%)
+     - clock buffer ``clock_branch3_5`` at (21.5, 104.2) um
+     - 6.24 mV (0.89%)
 
 Your grid must deliver both rails at the block's M9 pins within the figures
 in the last column.
@@ -351,42 +356,37 @@ Every flip-flop is a scan flip-flop on one of eight chains. ``scan_in[i]``
 feeds chain i and ``scan_out[i]`` ends it. Shift at 100 MHz, the rate at which
 ``shift`` is timed, with ``scan_en`` high. While ``scan_en`` is high the clock
 gate of ``cfg_clk`` is forced open, so the configuration registers shift on
-``clk`` too, and four lockup latches sit where a chain changes clock, two
-each on chains 4 and 5. Each scan
-flip-flop passes its inverted output along the chain, so a chain with an odd
-count inverts.
+``clk`` too. Two lockup latches sit where a chain changes clock, both on
+chain 4. Each scan flip-flop passes its inverted output along the chain, and
+a chain with an odd count therefore inverts.
 
-.. list-table:: Scan chains (third layout, commit b39637a)
+.. list-table:: Scan chains (release 1.2 layout, clean-clone run of commit 7321cc0)
    :header-rows: 1
    :widths: 20 40 40
 
    * - chains
      - flip-flops
      - ``scan_out`` against ``scan_in``
-   * - 0, 2
-     - 3,042 each
+   * - 0, 2, 4, 6
+     - 3,054 each
      - not inverted
-   * - 4
-     - 3,044
-     - not inverted
-   * - 1, 3, 6, 7
-     - 3,043 each
-     - inverted
-   * - 5
-     - 3,041
+   * - 1, 3, 5, 7
+     - 3,055 each
      - inverted
 
-The 24,341 flip-flops load in 3,044 shift cycles, or 30.4 us at 100 MHz. The
-scan shift simulation passed on every chain of the final netlist of the third
-layout (commit b39637a). It is two-state, without delays and with ``scan_en`` held high, so it checks neither
-capture nor hold on the shift paths, and no test patterns exist yet.
+The 24,436 flip-flops load in 3,055 shift cycles, or 30.55 us. The scan shift
+simulation of ``make signoff`` in the clean clone, at commit 4d7cc06, passed on
+all eight chains of the final netlist and found the lengths and inversions of
+the table. The simulation is two-state, without delays and with ``scan_en``
+held high, so it checks neither capture nor hold on the shift paths. No test
+patterns exist yet.
 
 Views
 -----
 
 ``make views`` writes the hand-off views of the routed block into
 ``build/flow/views``. The LEF and both Liberty models are also committed in
-``views/``. Netlist and SPEF are never committed, so build them with
+``views/``. Netlist and SPEF are not committed, so build them with
 ``make final views``.
 
 .. list-table::
@@ -420,12 +420,26 @@ Views
 
 Each Liberty model is written in a session of its own, with the input driver
 and the output loads taken out of the constraints, so its arcs hold for your
-own driver and load. With that ideal input edge some inputs need hold margin
-from you (see `Estimates and open items`_). The SDC files source ``sdc.tcl``
-of the ``signoff`` installation to place the port budgets on the mean register
-arrival, so they read only where that file is present.
+own driver and load. With that ideal input edge, no input needs hold margin
+from you when your flip-flops are clocked at the mean ``clk`` arrival and your
+minimum delay is 0 ps. ``scripts/hold_arcs.py`` lists, by interface,
+the inputs whose hold arc lies beyond the mean ``clk`` arrival, and exits with
+status 1 if it finds one. With the means of the sign-off run at commit 4d7cc06
+(see `Clock`_), it finds none in either model and exits with status 0::
 
-The models carry the block's own on-chip variation: each setup and hold arc
+   python3 scripts/hold_arcs.py views/stage2_checker_fast.lib 225.8
+   python3 scripts/hold_arcs.py views/stage2_checker_slow.lib 311.5
+
+The worst input in ``stage2_checker_fast`` is ``m_axi_arready``, with a hold
+arc of 197.5 ps, which is 28.3 ps before the mean. The worst input in
+``stage2_checker_slow`` is ``m_axi_rdata[7]``, with a hold arc of 258.8 ps,
+which is 52.7 ps before the mean.
+
+The SDC files source ``sdc.tcl`` of the ``signoff`` installation to place the
+port budgets on the mean register arrival, so they read only where that file
+is present.
+
+The models carry the on-chip variation of the block. Each setup and hold arc
 is the flat block's timing with the constraints' derates (0.95 early and
 1.05 late, 0.90 and 1.10 on the SRAMs), and the clock-to-output and clock
 tree arcs are scaled by the same derates. ``write_timing_model`` leaves every
@@ -438,15 +452,8 @@ derate of 1.0 at the top, so that it is not derated twice::
 ``make views-check`` holds 92 arcs of each model to the flat block's own
 timing at the same corner, within 1% or 0.5 ps.
 
-Release 1.1 changes no pin. Its abstract (``views/1.1/stage2_checker.lef``)
-is byte for byte release 1.0's, since the ECO kept the outline, the pins and
-their order and the supply mesh. Its Liberty models
-(``views/1.1/stage2_checker_slow.lib`` and ``_fast.lib``) differ: the
-``m_axi_ar*`` outputs now leave through one gate that selects between the
-two address entries, and ``m_axi_arready`` and ``m_axi_rvalid`` reach new
-logic, so their arcs move, and so do the arcs of other ports whose paths
-the repair rounds resized. Take the 1.1 models with the 1.1 GDS
-(``build/eco/flow/final.gds``) and netlist (``make eco eco-views``).
+``views/1.1/`` holds the LEF and the Liberty models of release 1.1. Do not
+use them.
 
 The SRAM macros have no layout in the PDK, and the GDS holds them as empty
 cells of the PDK macro names. Your stream-out must find their layout, or leave
@@ -462,7 +469,7 @@ is the macro arrival less the mean arrival of those flip-flops, and a negative
 offset is early. Each macro is the instance ``u_macro`` inside the wrapper
 named.
 
-.. list-table:: Macro clock arrivals in ps (third layout, commit b39637a, ``make clock-report`` on the final extraction)
+.. list-table:: Macro clock arrivals in ps (release 1.2 layout, clean-clone run of commit 7321cc0, ``scripts/clock_report.tcl`` on the final extraction)
    :header-rows: 1
    :widths: 22 7 11 11 7 7 11 11 7
 
@@ -476,208 +483,208 @@ named.
      - receivers at FF
      - offset at FF
    * - ``g_owner[0]`` record, ``clk``
-     - 285.9
-     - 286.7 to 334.9
-     - 298.2 to 300.6
-     - -14.9
-     - 201.7
-     - 203.9 to 245.3
-     - 212.5 to 215.1
-     - -13.0
-   * - ``g_owner[0]`` tag, ``clk``
-     - 279.7
-     - 286.7 to 334.9
-     - 298.2 to 300.6
-     - -23.9
-     - 197.4
-     - 203.9 to 245.3
-     - 212.5 to 215.1
-     - -18.9
-   * - ``g_owner[1]`` record, ``clk``
-     - 290.0
-     - 285.2 to 335.6
-     - 298.7 to 305.3
-     - -15.0
-     - 204.5
-     - 204.5 to 245.3
-     - 213.2 to 217.5
-     - -15.3
-   * - ``g_owner[1]`` tag, ``clk``
-     - 291.1
-     - 285.2 to 335.6
-     - 298.3 to 305.3
-     - -16.5
-     - 206.1
-     - 204.5 to 245.3
-     - 212.8 to 217.5
-     - -14.4
-   * - ``g_owner[2]`` record, ``clk``
-     - 285.3
-     - 284.3 to 308.0
-     - 305.8 to 308.6
-     - -12.1
-     - 200.6
-     - 203.0 to 217.3
-     - 216.5 to 218.3
-     - -11.0
-   * - ``g_owner[2]`` tag, ``clk``
-     - 292.4
-     - 284.3 to 309.4
-     - 305.8 to 326.1
-     - -5.8
-     - 206.8
-     - 203.0 to 222.2
-     - 216.5 to 240.7
-     - -5.9
-   * - ``g_owner[3]`` record, ``clk``
-     - 270.8
-     - 284.5 to 308.1
-     - 303.5 to 306.3
-     - -27.9
-     - 189.6
-     - 202.6 to 215.0
-     - 216.8 to 218.6
-     - -20.0
-   * - ``g_owner[3]`` tag, ``clk``
-     - 288.0
-     - 284.5 to 308.0
-     - 301.4 to 306.3
-     - -8.7
-     - 198.9
-     - 203.2 to 217.4
-     - 215.5 to 218.6
+     - 301.1
+     - 303.1 to 333.8
+     - 307.5 to 316.5
      - -12.2
-   * - ``g_tlb[0]`` descriptor, ``clk``
-     - 288.4
-     - 284.1 to 309.9
-     - 286.6 to 296.0
-     - -6.1
-     - 199.4
-     - 204.3 to 216.4
-     - 204.9 to 211.7
-     - -10.3
-   * - ``g_tlb[0]`` tag, ``clk``
-     - 285.9
-     - 284.1 to 309.0
-     - 286.6 to 300.6
-     - -11.7
-     - 197.9
-     - 204.3 to 214.8
-     - 204.9 to 211.7
-     - -12.4
-   * - ``g_tlb[1]`` descriptor, ``clk``
-     - 277.2
-     - 286.0 to 310.0
-     - 290.0 to 307.0
-     - -24.3
-     - 195.7
-     - 205.0 to 217.1
-     - 208.3 to 216.8
-     - -16.8
-   * - ``g_tlb[1]`` tag, ``clk``
-     - 275.0
-     - 286.0 to 310.0
-     - 290.0 to 309.7
-     - -25.7
-     - 194.3
-     - 205.0 to 217.1
-     - 208.3 to 216.8
-     - -17.7
-   * - ``g_tlb[2]`` descriptor, ``clk``
-     - 288.5
-     - 282.6 to 307.9
-     - 283.4 to 294.9
-     - -3.2
-     - 198.9
-     - 202.8 to 217.6
-     - 201.5 to 209.8
-     - -7.7
-   * - ``g_tlb[2]`` tag, ``clk``
-     - 285.5
-     - 282.6 to 308.3
-     - 283.4 to 300.9
+     - 215.4
+     - 219.9 to 242.1
+     - 223.8 to 231.6
+     - -12.7
+   * - ``g_owner[0]`` tag, ``clk``
+     - 291.6
+     - 303.1 to 333.8
+     - 307.5 to 316.5
+     - -20.7
+     - 209.0
+     - 219.9 to 242.1
+     - 223.8 to 231.6
+     - -17.4
+   * - ``g_owner[1]`` record, ``clk``
+     - 304.5
+     - 301.4 to 333.7
+     - 309.0 to 313.0
+     - -9.6
+     - 218.2
+     - 219.0 to 242.1
+     - 223.7 to 227.5
+     - -11.5
+   * - ``g_owner[1]`` tag, ``clk``
+     - 304.5
+     - 301.4 to 333.7
+     - 309.0 to 313.0
      - -9.9
-     - 196.6
-     - 202.7 to 217.6
-     - 201.5 to 209.8
-     - -11.1
-   * - ``g_tlb[3]`` descriptor, ``clk``
-     - 273.9
-     - 283.4 to 307.8
-     - 284.4 to 292.3
-     - -17.8
-     - 193.7
-     - 202.2 to 217.2
-     - 202.3 to 208.5
-     - -12.9
-   * - ``g_tlb[3]`` tag, ``clk``
-     - 291.2
-     - 286.6 to 307.9
-     - 284.4 to 313.2
-     - -3.8
-     - 202.8
-     - 202.0 to 217.2
-     - 202.3 to 218.1
-     - -4.8
-   * - ``u_fault_queue`` high, ``wclk``
-     - 288.9
-     - 300.6 to 329.3
-     - 304.3 to 309.0
-     - -21.1
-     - 204.8
-     - 212.5 to 232.6
-     - 215.1 to 217.7
-     - -15.3
-   * - ``u_fault_queue`` high, ``rclk``
-     - 287.6
-     - 300.6 to 329.3
-     - 304.3 to 309.0
-     - -22.4
-     - 203.5
-     - 212.5 to 232.6
-     - 215.1 to 217.7
-     - -16.6
-   * - ``u_fault_queue`` low, ``wclk``
-     - 286.0
-     - 299.3 to 329.9
-     - 303.8 to 309.4
-     - -24.5
-     - 201.8
-     - 212.5 to 233.2
-     - 214.3 to 218.0
-     - -19.3
-   * - ``u_fault_queue`` low, ``rclk``
-     - 285.8
-     - 299.3 to 329.9
-     - 303.8 to 309.4
-     - -24.8
-     - 201.6
-     - 212.5 to 233.2
-     - 214.3 to 218.0
-     - -19.6
-   * - ``u_walk_cache`` way 0, ``clk``
+     - 219.2
+     - 219.0 to 242.1
+     - 223.7 to 227.5
+     - -7.7
+   * - ``g_owner[2]`` record, ``clk``
+     - 306.8
+     - 301.4 to 326.5
+     - 315.8 to 319.0
+     - -4.3
+     - 220.5
+     - 218.9 to 234.7
+     - 226.4 to 228.1
+     - -5.6
+   * - ``g_owner[2]`` tag, ``clk``
+     - 308.0
+     - 301.4 to 320.5
+     - 315.8 to 319.9
+     - -5.6
+     - 222.7
+     - 218.9 to 232.0
+     - 226.4 to 234.7
+     - -4.7
+   * - ``g_owner[3]`` record, ``clk``
+     - 306.7
+     - 301.9 to 325.5
+     - 317.0 to 318.7
+     - -9.2
+     - 224.0
+     - 218.6 to 235.3
+     - 229.2 to 231.4
+     - -2.9
+   * - ``g_owner[3]`` tag, ``clk``
+     - 306.0
+     - 301.9 to 324.9
+     - 314.6 to 318.7
+     - -8.1
+     - 216.8
+     - 218.6 to 233.4
+     - 229.2 to 231.4
+     - -10.7
+   * - ``g_tlb[0]`` descriptor, ``clk``
      - 285.0
-     - 287.1 to 308.0
-     - 292.5 to 297.0
-     - -11.7
-     - 197.4
-     - 201.8 to 217.4
-     - 203.9 to 208.3
-     - -10.9
+     - 298.4 to 323.2
+     - 300.8 to 311.6
+     - -21.9
+     - 203.4
+     - 217.7 to 229.0
+     - 219.7 to 226.4
+     - -19.2
+   * - ``g_tlb[0]`` tag, ``clk``
+     - 303.9
+     - 298.4 to 323.3
+     - 300.8 to 318.2
+     - -6.6
+     - 214.4
+     - 217.7 to 229.1
+     - 219.7 to 226.4
+     - -9.5
+   * - ``g_tlb[1]`` descriptor, ``clk``
+     - 293.3
+     - 300.8 to 324.4
+     - 303.2 to 314.5
+     - -15.9
+     - 211.3
+     - 219.3 to 232.5
+     - 219.9 to 228.7
+     - -12.6
+   * - ``g_tlb[1]`` tag, ``clk``
+     - 293.0
+     - 300.8 to 326.1
+     - 303.2 to 324.4
+     - -18.2
+     - 210.5
+     - 219.3 to 233.8
+     - 219.9 to 232.5
+     - -14.6
+   * - ``g_tlb[2]`` descriptor, ``clk``
+     - 285.6
+     - 300.2 to 321.8
+     - 300.4 to 316.1
+     - -22.5
+     - 203.6
+     - 218.8 to 227.6
+     - 218.0 to 228.5
+     - -19.0
+   * - ``g_tlb[2]`` tag, ``clk``
+     - 284.5
+     - 300.2 to 323.9
+     - 300.4 to 321.5
+     - -24.8
+     - 202.8
+     - 218.8 to 228.6
+     - 218.0 to 228.5
+     - -19.5
+   * - ``g_tlb[3]`` descriptor, ``clk``
+     - 287.4
+     - 301.1 to 320.9
+     - 299.6 to 310.1
+     - -20.2
+     - 205.9
+     - 218.1 to 226.8
+     - 217.0 to 226.2
+     - -16.6
+   * - ``g_tlb[3]`` tag, ``clk``
+     - 288.9
+     - 301.1 to 323.5
+     - 299.6 to 316.6
+     - -20.1
+     - 207.8
+     - 218.0 to 229.4
+     - 217.0 to 226.2
+     - -14.6
+   * - ``u_fault_queue`` high, ``wclk``
+     - 301.4
+     - 304.7 to 330.8
+     - 313.7 to 323.6
+     - -16.3
+     - 215.8
+     - 219.9 to 237.1
+     - 224.8 to 230.7
+     - -12.3
+   * - ``u_fault_queue`` high, ``rclk``
+     - 299.9
+     - 304.7 to 330.8
+     - 313.7 to 323.6
+     - -17.7
+     - 214.4
+     - 219.9 to 237.1
+     - 224.8 to 230.7
+     - -13.7
+   * - ``u_fault_queue`` low, ``wclk``
+     - 299.1
+     - 304.7 to 330.6
+     - 308.4 to 324.0
+     - -18.5
+     - 213.4
+     - 219.9 to 236.7
+     - 223.4 to 231.1
+     - -15.6
+   * - ``u_fault_queue`` low, ``rclk``
+     - 298.9
+     - 304.7 to 330.6
+     - 308.4 to 324.0
+     - -18.6
+     - 213.2
+     - 219.9 to 236.7
+     - 223.4 to 231.1
+     - -15.7
+   * - ``u_walk_cache`` way 0, ``clk``
+     - 298.9
+     - 303.5 to 326.1
+     - 307.1 to 321.5
+     - -19.0
+     - 211.3
+     - 219.0 to 234.7
+     - 219.0 to 232.3
+     - -16.9
    * - ``u_walk_cache`` way 1, ``clk``
-     - 284.8
-     - 287.1 to 308.0
-     - 292.5 to 297.0
-     - -11.9
-     - 197.2
-     - 201.8 to 217.4
-     - 203.9 to 208.3
-     - -11.1
+     - 298.8
+     - 303.5 to 326.1
+     - 307.1 to 321.5
+     - -19.1
+     - 211.2
+     - 219.0 to 234.7
+     - 219.0 to 232.3
+     - -17.0
 
 Drivers are the flip-flops that feed the macro's inputs, and receivers those
 that take its outputs. Every macro clock pin meets the target at SS. The
-``g_tlb[2]`` descriptor macro comes closest to late at -3.2 ps, and the
-``g_owner[3]`` record macro is the earliest at -27.9 ps. These arrivals are
+``g_owner[2]`` record macro comes closest to late at -4.3 ps, and the
+``g_tlb[2]`` tag macro is the earliest at -24.8 ps. These arrivals are
 inside the block and need nothing from you, but they bound the hold margin of
 every macro path, which you see only through the Liberty models.
 
@@ -693,14 +700,14 @@ Some figures rest on models that are not final:
   figure state, so the power and the IR drop are estimates. The drop is
   static, and the switching activity comes from a simulation without cell
   delays.
-- Sign-off ran the DRC deck on 139 of the die's 693 windows, with the macros
-  as black boxes by their LEF pins.
+- The sign-off run at commit 4d7cc06 applied the DRC deck to 143 of the
+  714 windows of the die, with the macros as black boxes by their LEF pins.
 - The PDK has no LVS deck, so sign-off traced the metal to the cell pins
   instead of extracting devices. It has no antenna rules, so antennas were not
   checked.
 
-The third layout meets every sign-off check and the clock limits: insertion
-337.8 ps at SS against 350 ps, skew 67.0 ps at SS and 57.6 ps at FF against
-80 ps (``make clock-report`` on the final extraction), hold +4.1 ps at FF and
-setup +5.1 ps at SS (sign-off run at commit 131ec0a). No miss is open. The
-hold margin at FF is small: leave the block's port budgets as they are.
+Release 1.2 meets the clock limits of 350 ps insertion delay at SS and 80 ps
+skew at SS and FF, as the latest arrival and skew in `Clock`_ show. The
+sign-off run at commit 4d7cc06 reports a hold slack of +4.1 ps at FF and a
+setup slack of +4.5 ps at SS. No miss is open. Because the hold margin at FF
+is small, leave the port budgets of the block as they are.

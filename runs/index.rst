@@ -271,3 +271,13 @@ measured.
      - 0
      - 17,157
      - :doc:`2026-12-23-flow-settings-rebuild`
+   * - release 1.2: walker base reload, AXI4-Lite budgets from clk, new layout from a clean clone, make signoff
+     - 7321cc0
+     - sign-off, SIGNOFF PASS
+     - +4.5
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 17,019
+     - :doc:`2026-12-24-release-1.2`
