@@ -494,10 +494,12 @@ that ends its handshake. The walker uses its own copy of
 the ownership table base, which it reloads from the registers in every cycle
 in which no lookup accepted with ``ENABLE`` set is in flight. A lookup accepted
 after ``OWNER_BASE`` and then ``CONTROL`` have been written is therefore checked
-against the written table, however many lookups were answered disabled before.
-To change the base while enabled, write it, then issue an invalidation of kind
-all: the drain reloads the copy, and the sweep removes the lines that were
-fetched from the old table.
+against the written table, however many lookups were answered disabled before,
+as long as the ownership cache holds no line of another table. Lines stay
+cached until an invalidation removes them. Whenever the base changes, with
+``ENABLE`` set or not, write it, then issue an invalidation of kind all: the
+drain reloads the copy, and the sweep removes the lines that were fetched from
+the old table.
 
 Clocks and resets
 -----------------
